@@ -1,0 +1,315 @@
+Bonnethead-PAR interface
+========================
+
+Bonnethead-PAR has three interfaces: the mapper link, on which it receives the
+carriers of a symbol, the pulse-shaper link, on which it sends the time-domain
+samples, and an APB slave for its registers and tables. This document gives
+what you see at the ports and registers, fully enough to verify the block from
+it. The processing behind them is in the *Bonnethead-PAR specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 107.163 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``map_valid``
+     - in
+     - 1
+     - ``clk``
+     - mapper word valid
+   * - ``map_ready``
+     - out
+     - 1
+     - ``clk``
+     - block takes a word
+   * - ``map_data``
+     - in
+     - 32
+     - ``clk``
+     - I in 31:16, Q in 15:0, two's complement
+   * - ``map_index``
+     - in
+     - 10
+     - ``clk``
+     - bit 9 sideband (0 upper, 1 lower), bits 8:0 offset, ``|k| = 256 + offset``
+   * - ``map_last``
+     - in
+     - 1
+     - ``clk``
+     - last word of a symbol
+   * - ``ps_valid``
+     - out
+     - 1
+     - ``clk``
+     - output sample valid
+   * - ``ps_ready``
+     - in
+     - 1
+     - ``clk``
+     - pulse shaper takes a sample
+   * - ``ps_data``
+     - out
+     - 32
+     - ``clk``
+     - I in 31:16, Q in 15:0, two's complement
+   * - ``ps_last``
+     - out
+     - 1
+     - ``clk``
+     - sample 4,095 of a symbol
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - access complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - access refused, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; test enable of the clock gates
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers and deselects the macros
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``pclk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``pclk``
+     - scan chain outputs; low until scan is inserted
+
+In functional mode ``scan_en`` and ``test_mode`` are held low.
+
+Mapper link
+-----------
+
+A word is transferred on a rising edge of ``clk`` where ``map_valid`` and
+``map_ready`` are both high. ``map_ready`` comes from a flip-flop. The mapper
+may raise and drop ``map_valid`` in any cycle. A symbol is the run of words up
+to and including the one with ``map_last``, at least one word.
+
+Each word is stored in slot ``{map_index[9], map_index[7:0]}`` of the filling
+intake half, or dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - offset (``map_index[8:0]``) below 35 or above 290
+     - dropped; ``INDEX_ERRORS`` counts it
+   * - slot already present in the filling half
+     - dropped; ``DUP_ERRORS`` counts it; the first word stays
+   * - otherwise
+     - stored
+   * - ``map_last`` on a dropped word
+     - the half is closed all the same
+
+``map_ready`` is low while ``rst_n`` is asserted and while both intake halves
+are closed or in use. It is high otherwise, so the mapper can send a symbol
+while the engine works on the previous one.
+
+Pulse-shaper link
+-----------------
+
+A sample is transferred on a rising edge of ``clk`` where ``ps_valid`` and
+``ps_ready`` are both high. ``ps_valid``, ``ps_data`` and ``ps_last`` come from
+flip-flops. Once ``ps_valid`` is high it stays high, with ``ps_data`` and
+``ps_last`` unchanged, until the sample is taken. A symbol is 4,096 samples in
+time order, and ``ps_last`` is high on the last one. ``ps_valid`` is low while
+``rst_n`` is asserted.
+
+The engine cannot start the next symbol before the drain has ended. To keep
+the symbol period of 311,040 clocks at ``ITER`` = 32, the pulse shaper must
+take the 4,096 samples of a symbol within about 102,500 clocks, and so buffers
+them (*Cycle budget* in the specification).
+
+APB slave
+---------
+
+The slave follows APB3: an access has a setup cycle (``apb_psel`` high,
+``apb_penable`` low) and one or more access cycles, and ends in the cycle
+where ``apb_pready`` is high. Each access crosses into the ``clk`` domain, so
+``apb_pready`` is low for a few cycles first; about six ``pclk`` cycles pass
+from the setup cycle to the end of an access. ``apb_prdata`` is zero on writes
+and on refused reads. ``apb_pready`` is low while ``presetn`` is asserted.
+
+While ``rst_n`` is seen asserted, every access ends at once with
+``apb_pslverr`` high, and a write takes no effect.
+
+Registers
+---------
+
+Every register is 32 bits wide and word aligned. Unused bits read as zero and
+are ignored on writes. The block is *stopped* when ``CTRL.RUN`` is 0 and
+``STATUS.BUSY`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - read, write
+     - 0
+     - bit 0 ``RUN``: symbols may start
+   * - 0x004
+     - ``ITER``
+     - read, write
+     - 0
+     - bits 5:0, iterations a symbol, 0 to 32 (0 to 23 at PPC 4)
+   * - 0x008
+     - ``THRESH``
+     - read, write
+     - 0
+     - bits 14:0, clip threshold on the magnitude of a sample; 0 turns clipping off
+   * - 0x00C
+     - ``PART_EN``
+     - read, write
+     - 0x0FFF_FFFF
+     - bits 13:0 upper-sideband partitions 0 to 13, bits 27:14 lower-sideband partitions 0 to 13
+   * - 0x010
+     - ``STATUS``
+     - read
+     - see below
+     - bit 0 ``BUSY`` (a symbol is in progress), bit 1 ``SWEEP`` (zeroing sweep running), bit 2 ``STOPPED``, bit 3 ``HALF0_FULL``, bit 4 ``HALF1_FULL``
+   * - 0x014
+     - ``INDEX_ERRORS``
+     - read; a write clears it
+     - 0
+     - bits 15:0, words dropped for their index, saturating
+   * - 0x018
+     - ``DUP_ERRORS``
+     - read; a write clears it
+     - 0
+     - bits 15:0, words dropped as duplicates, saturating
+   * - 0x01C
+     - ``CLIP_COUNT``
+     - read
+     - 0
+     - bits 17:0, samples clipped in the last symbol that ended
+   * - 0x020
+     - ``SYMBOLS``
+     - read
+     - 0
+     - bits 15:0, symbols sent, counted when ``ps_last`` is taken, wrapping
+   * - 0x100 to 0x13C
+     - ``TYPE[0..15]``
+     - read; write when stopped
+     - 0
+     - bit ``b`` of word ``w`` is the type of slot ``32 w + b``: 0 data, 1 reference
+   * - 0x800 to 0xFFC
+     - ``TWIDDLE[0..511]``
+     - write when stopped
+     - none
+     - entry ``(offset - 0x800) / 4``: ``C`` in bits 31:16, ``S`` in bits 15:0
+
+Right after ``rst_n`` is released, ``STATUS`` reads ``SWEEP`` = 1 and
+``STOPPED`` = 1 until the zeroing sweep ends (512 cycles of ``clk``).
+
+Refused accesses
+~~~~~~~~~~~~~~~~
+
+An access ends with ``apb_pslverr`` high, and a write takes no effect, in
+these cases:
+
+* an address with no register;
+* a write to ``STATUS``, ``CLIP_COUNT`` or ``SYMBOLS``;
+* a write to ``ITER`` above its largest value;
+* a write to ``TYPE`` or ``TWIDDLE`` while the block is not stopped;
+* a read of ``TWIDDLE``;
+* any access while ``rst_n`` is seen asserted.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``ITER``, ``THRESH`` or ``PART_EN`` written during a symbol
+     - the symbol keeps the values latched at its start; the new value applies from the next symbol started
+   * - ``CTRL.RUN`` cleared during a symbol
+     - the symbol runs to the end of its drain; no further symbol starts
+   * - ``CTRL.RUN`` set while a closed half waits
+     - the symbol starts once the banks are clear
+   * - ``TYPE`` or ``TWIDDLE`` written while not stopped
+     - refused, so a symbol always uses one table and one set of types
+   * - an error counter cleared in the cycle where it counts
+     - the order is free: the count is 0 or 1 afterwards
+   * - a word for a slot already present in the filling half
+     - dropped; the first word stays
+   * - ``map_last`` on a dropped word
+     - the half is closed, with the words stored before it
+   * - ``ITER`` = 0
+     - the symbol is the IFFT of its carriers, with no clipping; its half is released at the end of the load
+
+Software sequence
+~~~~~~~~~~~~~~~~~
+
+After both resets are released, software writes the 512 twiddle entries and
+the 16 type words, then the symbol settings, then sets ``CTRL.RUN``. To change
+the twiddles or the types, it clears ``RUN``, waits for ``STATUS.STOPPED``,
+writes, and sets ``RUN`` again. The twiddle table is not cleared by a reset,
+and software reloads it after power-up.

@@ -1,0 +1,513 @@
+Bonnethead-PAR specification
+============================
+
+Bonnethead-PAR lowers the crest factor of the digital sidebands of an FM IBOC
+extended-hybrid symbol. It takes one symbol of up to 460 frequency-domain
+carriers from the subcarrier mapper, runs up to 32 iterations of clipping and
+projection through a 4,096-point transform engine, and sends 4,096 time-domain
+samples to the pulse shaper. The analog FM host is generated elsewhere, and
+every bin of the host band stays zero.
+
+The block is one flat level in sky130hd, top module ``bonnethead_par``, with
+twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It runs on the core clock
+``clk`` at 107.163 MHz (period 9.3316 ns, 144 times the 744.1875 kHz sample
+rate) and on the APB clock ``pclk`` at 50 MHz, which is asynchronous to it.
+Ports and registers are specified in the *Bonnethead-PAR interface*
+document. This document specifies what happens behind them.
+
+Sizing
+------
+
+The sizing parameter ``PPC`` is the number of points that the engine processes
+in one cycle. It is built at 8: two radix-4 butterflies, eight clip lanes and
+eight projection lanes. The RTL also accepts 4 (one butterfly, four lanes).
+Cell counts by unit are in the *Synthesis* section below.
+
+Carriers and bins
+-----------------
+
+The bin spacing, 744.1875 kHz x 2 / 4,096 = 363.37 Hz, equals the IBOC
+subcarrier spacing, so bin ``k`` carries subcarrier ``k``. A word from the
+mapper carries ``map_index[9]`` as the sideband (0 upper, 1 lower) and
+``map_index[8:0]`` as the offset, with ``|k| = 256 + offset``.
+
+The block accepts the window 291 <= \|k\| <= 546 on each side, which is 256
+subcarriers a side and covers the extended-hybrid MP3 carriers (318 to 546).
+The slot of a word is ``{map_index[9], map_index[7:0]}``, which is unique in the
+window. A word outside the window (offset below 35 or above 290) is dropped and
+counted as an index error.
+
+The bin address of a subcarrier is ``k`` on the upper sideband and
+``4096 - |k|`` on the lower one, so the windows are bins 291 to 546 and 3550 to
+3805. Every other bin is zero: the host band, the bins beyond 546 and the whole
+oversampled half of the spectrum.
+
+Frequency partitions
+~~~~~~~~~~~~~~~~~~~~
+
+A partition is 19 subcarriers, counted outward from subcarrier 280, 14 a side.
+The partition of subcarrier ``|k|`` is ``min(13, (|k| - 280) / 19)`` (integer
+division), so subcarrier 546 falls in partition 13. ``PART_EN`` bit ``p``
+enables partition ``p`` of the upper sideband, and bit ``14 + p`` partition
+``p`` of the lower sideband.
+
+Carrier table
+~~~~~~~~~~~~~
+
+The carrier table is held in flip-flops. It has one type bit a slot (0 data,
+1 reference), written over APB, and, for each intake half, a presence bit and
+the signs of I and Q of the word stored in each slot: 512 + 2 x 1,536 = 3,584
+bits. A second word for a slot that is already present in the filling half is
+dropped and counted as a duplicate. ``map_last`` closes the half even when its
+own word is dropped.
+
+Symbol sequence
+---------------
+
+#. The mapper fills one intake half while the engine works on the symbol in
+   the other. ``map_last`` closes a half.
+#. A symbol starts when ``CTRL.RUN`` is 1, a closed half is waiting and the
+   working banks are clear (the previous drain has ended, or the zeroing sweep
+   after reset has ended). ``ITER``, ``THRESH`` and ``PART_EN`` are latched at
+   the start and hold for the whole symbol.
+#. The load scans the 512 slots of the half in order and writes each present
+   carrier of an enabled partition into its bin, one a cycle. Every other bin
+   is already zero.
+#. Each iteration is an IFFT, whose last pass clips, and an FFT, whose last
+   pass projects. With ``ITER`` = 0 there is no iteration.
+#. A final IFFT, without clipping, gives the output samples.
+#. The drain sends the samples in time order and writes zero behind each read,
+   so the banks are clear for the next symbol. ``ps_last`` marks sample 4,095.
+
+An intake half is released, and its presence bits cleared, after its last
+read: at the end of the last projection pass, or at the end of the load when
+``ITER`` is 0.
+
+When ``CTRL.RUN`` is cleared during a symbol, that symbol runs to the end of its
+drain, and no further symbol starts. Words from the mapper are still accepted
+into a free half.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A pass reads every address once in 4,096 / ``PPC`` cycles and writes every
+result back ``L`` cycles after its read. The next pass starts its reads when
+the last write of the previous one has been issued. The RTL has ``L`` = 15 and
+a pass period of 4,096 / ``PPC`` + 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - PPC 8
+     - PPC 4
+   * - pass
+     - 528
+     - 1,040
+   * - iteration (12 passes plus sequencing)
+     - at most 6,400
+     - at most 12,544
+   * - largest ``ITER``
+     - 32
+     - 23
+   * - symbol at the largest ``ITER``: load, iterations, final IFFT, drain
+     - about 212,600
+     - about 299,400
+
+The symbol period of the IBOC system is 2,160 samples at 744.1875 kHz, which is
+311,040 clocks. The throughput figure ``symbol_cycles`` is measured by the
+testbench at the largest ``ITER`` with the mapper and the pulse shaper never
+stalling, from the first output sample of one symbol to that of the next.
+
+The drain holds the working banks, so the pulse shaper must take the 4,096
+samples within the time that is left in a symbol period: 311,040 - 208,500, or
+about 102,500 clocks, at ``ITER`` 32 and PPC 8. The shaper therefore buffers a
+symbol and reads it at up to one sample a clock. A shaper that takes samples at
+the 2x sample rate (one each 72 clocks) stretches the symbol well beyond its
+period.
+
+Transform engine
+----------------
+
+Both transforms are radix-4 decimation in frequency over 4,096 = 4^6 points.
+An address ``n`` is written as six base-4 digits, ``n = d0 + 4 d1 + ... +
+1024 d5``. Every pass works in place.
+
+* The IFFT reads bins in natural order. Pass ``p`` (0 to 5) varies digit
+  ``v = 5 - p`` and leaves the time samples in digit-reversed order: address
+  ``n`` holds sample ``rev(n)``, where ``rev`` reverses the six digits.
+* The FFT works on that digit-reversed storage. Pass ``p`` varies digit
+  ``v = p``, and its bins come out in natural order.
+* The drain reads address ``rev(t)`` for sample ``t``.
+
+Butterfly
+~~~~~~~~~
+
+A butterfly takes the four words at the addresses whose digit ``v`` is 0, 1,
+2 and 3 and whose other digits are equal, with I and Q as 16-bit two's
+complement numbers (``x0`` to ``x3``). With ``s`` = +1 for the IFFT and -1 for
+the FFT:
+
+.. code-block:: text
+
+   a  = x0 + x2        b  = x0 - x2        (17 bits)
+   c  = x1 + x3        d  = x1 - x3
+   y0 = a + c          y2 = a - c          (18 bits)
+   y1 = b + s j d      y3 = b - s j d      (j d = (-dQ, dI))
+
+Output ``m`` is then multiplied by a twiddle ``w_m`` and scaled:
+
+.. code-block:: text
+
+   zI = yI wI - yQ wQ            zQ = yI wQ + yQ wI
+   out = sat16((z + 2^16) >>> 17)
+
+``>>>`` is an arithmetic shift, so the result is rounded half up, and ``sat16``
+saturates to -32,768 and 32,767. The twiddle components are 18-bit signed
+numbers in units of 2^-16, from -65,536 to 65,536. The shift by 17 divides by
+2^16 for the twiddle and by 2 for the pass, so a round trip of IFFT and FFT
+(64 x 64 = 4,096) has unity gain. Output ``m`` is written back to the address of
+input ``m``.
+
+Twiddles
+~~~~~~~~
+
+The twiddle of output ``m`` at pass ``p`` has the exponent
+
+.. code-block:: text
+
+   e = (m * j * 4^p) mod 4096,   w = exp(s * 2 pi i * e / 4096)
+
+where ``j`` is the position of the butterfly inside its group: ``n mod
+4^(5-p)`` for the IFFT, and the digit-reversed ``d5 + 4 d4 + ... + 4^(4-p)
+d(p+1)`` for the FFT. The last pass of each transform (``p`` = 5) has ``j`` = 0,
+so its twiddles are unity.
+
+The twiddle table holds an eighth wave, entries ``e`` = 0 to 511, as
+``{C, S}`` with ``C`` in bits 31:16 and ``S`` in bits 15:0, both unsigned:
+``C = min(65535, round(65536 cos(2 pi e / 4096)))`` and ``S = round(65536
+sin(2 pi e / 4096))``. Software loads it over APB. Entry 0 is never read.
+
+An exponent is split into the octant ``o = e[11:9]`` and ``r = e[8:0]``. For
+``r`` = 0, the twiddle is exact: cos and sin of ``o`` pi/4, with 1 as 65,536 and
+1/sqrt(2) as 46,341. Otherwise, with ``C'`` and ``S'`` the entry ``512 - r``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - octant
+     - cos
+     - sin
+   * - 0
+     - C[r]
+     - S[r]
+   * - 1
+     - S'
+     - C'
+   * - 2
+     - -S[r]
+     - C[r]
+   * - 3
+     - -C'
+     - S'
+   * - 4
+     - -C[r]
+     - -S[r]
+   * - 5
+     - -S'
+     - -C'
+   * - 6
+     - S[r]
+     - -C[r]
+   * - 7
+     - C'
+     - -S'
+
+The twiddle is ``wI = cos``, ``wQ = s * sin``.
+
+Butterfly pairing and bank map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two butterflies run each cycle at PPC 8. The second is the first with one
+address digit ``q`` raised by 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - IFFT: varied digit v
+     - 5
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+   * - IFFT: pairing digit q
+     - 4
+     - 5
+     - 4
+     - 4
+     - 5
+     - 4
+   * - FFT: varied digit v
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - FFT: pairing digit q
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - 4
+
+Cycle ``c`` (0 to 511) of a pass gives the first butterfly digit ``q`` = bit 0
+of ``c`` and the other four digits, in ascending order of digit number, from
+bits 8:1. At PPC 4 the second butterfly is not built, and cycle ``c`` (0 to
+1,023) gives digit ``q`` from bits 1:0.
+
+An address ``n`` is stored in bank and row
+
+.. code-block:: text
+
+   bank(n) = 4 * (hb(d0) ^ hb(d2) ^ hb(d3) ^ hb(d5)) + ((d0 + d1 + d2 + d3 + d4 + d5) mod 4)
+   row(n)  = n mod 512
+
+where ``hb`` is the high bit of a digit. With this map and pairing, each pass
+reads and writes eight distinct banks in every cycle, and (bank, row) is a
+bijection. The reference model checks both over all 4,096 addresses and every
+pass.
+
+In passes 1 to 5 both butterflies have the same ``j`` and share their twiddles.
+In pass 0 the pairing digit is part of ``j``, and the second butterfly's index
+is ``j + 512``, so its twiddle ``m`` is the first's rotated by ``s m pi/4``:
+
+.. code-block:: text
+
+   m = 2:  (-s wQ, s wI)
+   m = 1:  s = +1: (K(wI - wQ), K(wI + wQ))     s = -1: (K(wI + wQ), K(wQ - wI))
+   m = 3:  s = +1: (K(-wI - wQ), K(wI - wQ))    s = -1: (K(wQ - wI), K(-wI - wQ))
+   K(x) = clamp((x * 46341 + 32768) >>> 16, -65536, 65536)
+
+Clip lanes
+~~~~~~~~~~
+
+On the last pass of each iteration's IFFT, every sample whose magnitude exceeds
+``THRESH`` is scaled back to it. The twiddles of that pass are unity, so the
+multiplier takes the scale instead: ``w = (g, 0)``. With ``y`` the butterfly
+output, the sample is ``y / 2``, and
+
+.. code-block:: text
+
+   P = yI^2 + yQ^2                         (35 bits, unsigned)
+   clip when THRESH != 0 and P > 4 THRESH^2
+
+The scale ``g`` comes from the log domain without a divider. For an unsigned
+``x > 0``, let ``E`` be the position of its leading one and ``f = floor(x *
+2^(8 - E)) - 256`` the next eight bits. Then
+
+.. code-block:: text
+
+   lg(x)   = 256 E + LOG[f],        LOG[f] = round(256 log2(1 + f/256))
+   u       = lg(P) - 2 lg(2 THRESH)             (units of 1/512 of log2)
+   g       = 65535                               when u <= 0
+           = EXP[(u >>> 1) mod 256] >> (u >>> 9) otherwise, 0 from a shift of 16
+   EXP[f]  = min(65535, round(65536 * 2^(-f/256)))
+
+so ``g`` is 2^16 ``THRESH / |y/2|``. ``lg(2 THRESH)`` is computed once a
+symbol. Unclipped samples, and every sample when ``THRESH`` is 0, take
+``w = (65536, 0)``. The error of the clipped magnitude against ``THRESH``
+is measured by the reference model and quoted in *Reference model* below.
+
+Projection lanes
+~~~~~~~~~~~~~~~~
+
+On the last pass of each iteration's FFT, each output bin ``z`` is replaced:
+
+* A bin outside both windows: zero.
+* A bin in a window whose slot is not present in the symbol's half, or whose
+  partition is disabled in the latched ``PART_EN``: zero.
+* A reference carrier: its original value ``X0``.
+* A data carrier: each component separately keeps ``z`` where it lies at or
+  beyond the original value on the original's side, and is set to ``X0``
+  otherwise. For ``X0 >= 0`` that is ``z >= X0``; for ``X0 < 0``, ``z <= X0``.
+
+With the FFT pairing of the last pass (digit 4), at most two bins of either
+window meet in one cycle, so the two ports of the intake half give the original
+values. The reference model confirms this.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - SRAM read; read data captured beside the macro after its falling-edge output
+     - 1
+   * - read crossbar and transport to the lanes
+     - 1
+   * - butterfly adds
+     - 2
+   * - clip front end (squares, compare, normalize, table); a delay on other passes
+     - 4
+   * - multiply by the twiddle or the clip scale
+     - 3
+   * - round, saturate, project
+     - 1
+   * - write crossbar and transport
+     - 1
+   * - write register beside the macro; the SRAM takes it on the next edge
+     - 2
+   * - ``L``
+     - 15
+
+Twiddle addresses do not depend on data, so the twiddle reads and the pass-0
+rotation run beside the data path and add no latency. The original values for
+projection are read from the intake half early enough to meet their bins at
+the projection stage.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - use
+     - port 0 (read and write)
+     - port 1 (read)
+   * - B0 to B7
+     - working banks
+     - write-back, load, drain zeroing, zeroing sweep
+     - pass reads, drain
+   * - I0, I1
+     - intake halves
+     - mapper writes; original values for projection
+     - load; original values for projection
+   * - T0, T1
+     - twiddle copies
+     - APB writes (both copies alike); one read a cycle (T0)
+     - one read a cycle each
+
+Each macro sits behind a wrapper. The macros give read data after the falling
+edge, so read data is registered beside each macro. In ``test_mode`` every
+macro is deselected. After reset, a zeroing sweep writes zero to every row of
+the eight banks (512 cycles) before the first symbol can start. The twiddle
+table is not cleared by any reset.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk``
+     - 107.163 MHz
+     - everything but the APB slave
+   * - ``pclk``
+     - 50 MHz, asynchronous
+     - APB slave and its half of the register handshake
+   * - both, in scan shift
+     - 25 MHz
+     - scan chains (``scan_en`` high)
+
+Every register lives in the ``clk`` domain. The APB slave passes each access
+to it through a four-phase request and acknowledge handshake: the request is a
+level synchronized into ``clk``, the address and data are held stable while it
+is high, and the acknowledge with the read data returns through a synchronizer
+into ``pclk``. ``apb_pready`` stays low until the acknowledge arrives.
+
+``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and
+released through a two-stage synchronizer in its own domain. ``test_mode``
+bypasses both synchronizers, so the reset ports drive the flops directly.
+
+A reset of one domain alone:
+
+* ``rst_n`` alone clears the engine, the intake, the output link and every
+  register. ``map_ready`` and ``ps_valid`` are low while it is asserted. A
+  symbol in progress is lost, and both intake halves are emptied. The state of
+  ``rst_n`` is synchronized into ``pclk``; while it is seen asserted, the APB
+  slave completes every access at once with ``apb_pslverr`` and read data
+  zero. An access that was waiting for its acknowledge is completed the same
+  way. After the release, the zeroing sweep runs before a symbol can start.
+* ``presetn`` alone clears the APB slave. ``apb_pready`` is low while it is
+  asserted. An access in flight is abandoned; the ``clk`` side finishes its
+  half of the handshake on its own, and a write that had already reached it
+  takes effect. The engine and the links run on.
+
+Each reset must be held for at least 160 ns (eight ``pclk`` cycles, 17
+``clk`` cycles), which clears the two synchronizer stages in both domains and
+lets the other domain see a reset of ``rst_n`` before it is released. An
+access may start in the first ``pclk`` cycle after ``presetn`` is released,
+and a mapper transfer in the first ``clk`` cycle in which ``map_ready`` is
+high.
+
+Test
+----
+
+Eight scan chains use scan flip-flops, about equal in length, with no chain
+crossing between ``clk`` and ``pclk`` and none ending on a synchronizer's
+first stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a
+wrapper, with their test enable on ``scan_en``. In ``test_mode`` the reset
+synchronizers are bypassed and every macro is deselected. ``scan_out`` is low
+until scan is inserted.
+
+Floorplan
+---------
+
+The core is about 5,250 x 1,640 um (3.2:1), with the long side east-west. Its
+final size is set at RTL freeze from the measured cell area, at 54%
+utilization of cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, north to south
+     - height (um)
+     - contents
+   * - north channel
+     - 110
+     - mapper pins and port flops, intake write logic, write registers of B0 to B3
+   * - north macro row, mirrored (MX)
+     - 417
+     - I0, I1, B0, B1, B2, B3
+   * - centre band
+     - 585
+     - capture registers, crossbars, lanes, twiddle unit, carrier table, sequencer
+   * - south macro row (R0)
+     - 417
+     - T0, T1, B4, B5, B6, B7
+   * - south channel
+     - 110
+     - write registers of B4 to B7, twiddle load
+
+A west zone of about 360 um holds the APB slave, the registers, the crossings,
+the resets and test control. Six macro columns follow, with 100 um gaps: I0
+over T0, I1 over T1, then B0 to B3 over B4 to B7. An east channel of about
+140 um holds the output stage and the pulse-shaper pins at the east end of the
+south edge, with free rows for the port flops of the next revision's east-edge
+pins. The orientations turn every ``dout1`` edge toward the centre band.
+
+Signals use met1 to met4. The grid has met1 rails, met4 straps and met5 straps
+at the chip grid's pitch, which carry no signal. The macros' rings are sealed
+on met1 to met4 and are joined from met5. Static drop is at most 3% a rail,
+with 4 mW for each macro.
+
+The ``clk`` pin is on the west edge. A trunk carries the clock to the middle of
+the core (about x = 2,600 um), and a balanced tree spreads from there.
+Insertion delay is at most 4.5 ns and skew at most 0.6 ns, at every register
+and macro clock pin.
