@@ -55,9 +55,10 @@ Carrier table
 ~~~~~~~~~~~~~
 
 The carrier table is held in flip-flops. It has one type bit a slot (0 data,
-1 reference), written over APB, and, for each intake half, a presence bit and
-the signs of I and Q of the word stored in each slot: 512 + 2 x 1,536 = 3,584
-bits. A second word for a slot that is already present in the filling half is
+1 reference), written over APB, and a presence bit for each slot of each
+intake half: 512 + 2 x 512 = 1,536 bits. The signs of the original values are
+not kept in flip-flops, because the projection reads the whole original word
+from the intake half anyway. A second word for a slot that is already present in the filling half is
 dropped and counted as a duplicate. ``map_last`` closes the half even when its
 own word is dropped.
 
