@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second round took three further cases from the requirements. Each
+finding below has a fix, or the reason for none, and the test or run that
+covers it. Runs named in the last column are testbench runs (*test=NAME*),
+the reference model's own checks (``make model``) or layout runs recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The first index map had no code for subcarriers 512 to 546, so 70 of the
+       458 MP3 carriers were lost, and one index was both in range and
+       rejected.
+     - blocker
+     - The index is the sideband and ``|k| - 256``; the window is 291 to 546 a
+       side, and the slot is ``{map_index[9], map_index[7:0]}``.
+     - *test=mp3*: a full MP3 symbol against the model, and words at 290,
+       291, 546 and 547 on both sides.
+   * - R2
+     - Pairing the last FFT pass on digit 1 met up to four window bins in a
+       cycle, but the intake half has two ports for the original values.
+     - serious
+     - The last FFT pass pairs on digit 4: eight distinct banks and at most two
+       window bins a cycle.
+     - ``make model``: every pass of both transforms over all 4,096 addresses
+       (distinct banks, bijection, window bins a cycle), also run in CI.
+   * - R3
+     - With ``ITER`` = 0 no projection ran, so no half was released and the
+       mapper stalled for good after two symbols.
+     - serious
+     - A half is released after its last read: the end of the last projection
+       pass, or the end of the load when ``ITER`` is 0.
+     - *test=iter0*: three symbols at ``ITER`` 0, then ``ITER`` changed between
+       0 and 32 from symbol to symbol.
+   * - R4
+     - ``PART_EN`` applied at intake with its current value and at projection
+       with the latched one, so a write during intake split a partition.
+     - serious
+     - Intake stores every word of the window; the latched ``PART_EN`` applies
+       at load and at projection; ``map_last`` closes a half even when its
+       word is dropped.
+     - *test=partition*: ``PART_EN`` written during intake and during
+       processing, and a symbol whose last word is dropped.
+   * - R5
+     - At PPC 4, 24 iterations take 311,904 cycles, over the 311,040 of a
+       symbol, and the throughput goal named only 32 iterations.
+     - serious
+     - ``ITER`` is at most 23 at PPC 4 and 32 at PPC 8; the throughput figure
+       is measured at the largest ``ITER`` of the built size.
+     - *test=workload* (``FIGURE symbol_cycles``) and *test=registers*
+       (``ITER`` written above its maximum).
+   * - R6
+     - A clock trunk ending at the middle of the bank columns left the west
+       zone 7.3 mm of wire from the pin, about 5 ns of insertion at ss.
+     - serious
+     - The trunk ends at the middle of the core (x = 2,600 um), so the farthest
+       leaf is about 5.9 mm of wire, about 4.2 ns.
+     - The clock-tree measurement of insertion and skew at every register and
+       macro clock pin, after the first clock tree.
+   * - R7
+     - The locked ceiling of 180,000 cells allows 270,000 synthesized cells,
+       far above the planned size.
+     - serious, kept
+     - Kept as a ceiling. The planned size stays 90,000, set by ``PPC`` from
+       the first synthesis's count by unit.
+     - The cell count by unit of the first synthesis, in ``runs/``.
+   * - R8
+     - Skew (0.6 ns) and insertion (4.5 ns) had no bar among the limits.
+     - serious, kept
+     - Not added as limits, because the sign-off figures count only the
+       registers of a level and not the macros' clock pins. The project's own
+       script measures both.
+     - The clock-tree measurement of R6, seen to fail once on a bad input.
+   * - R9
+     - An APB twiddle write during a transform collides with the engine's
+       port-0 twiddle read.
+     - minor
+     - Twiddle writes are refused with ``apb_pslverr`` unless the block is
+       stopped.
+     - *test=registers*: a twiddle write mid-symbol is refused and the symbol
+       equals the model's.
+   * - R10
+     - The eighth-wave table has no entry for exponent 512 (pi/4).
+     - minor
+     - Exact constants for every multiple of pi/4.
+     - Every full transform of the model and the testbench.
+   * - R11
+     - Macros and cells over the first core gave 55 to 56% with taps, not 54%.
+     - minor
+     - A core of about 8.6 mm2; the outline is set at RTL freeze from the
+       measured cell area.
+     - The floorplan check's utilization on the placed design.
+   * - S1
+     - Software had loaded part of the twiddle table when the first half
+       closed. Nothing held the engine, so a symbol ran on a half-loaded table,
+       and a reload between symbols could mix two tables.
+     - serious
+     - ``CTRL.RUN``, 0 after reset: no symbol starts while it is 0, and
+       twiddle writes are accepted only while ``RUN`` is 0 and no symbol is in
+       progress.
+     - *test=registers*: a closed half waits while ``RUN`` is 0; twiddle
+       writes refused while running.
+   * - S2
+     - A pulse shaper that takes samples at the 2x sample rate stretches the
+       drain to 294,912 cycles and the symbol to about 503,000, while the
+       valid/ready link allows it.
+     - serious
+     - The interface states that the shaper must take a symbol's samples
+       within about 102,500 clocks at ``ITER`` 32, and so buffers them. This
+       is a requirement on the neighbour and is listed as open in the
+       integration notes until its owner accepts it.
+     - *test=workload* measures the period with a shaper that never stalls;
+       *test=backpressure* shows that stalls only delay the output.
+   * - S3
+     - A type bit written during iteration 5 changed a reference carrier into
+       a data carrier for the rest of the symbol, which was then sent with a
+       moved reference carrier.
+     - serious
+     - Type writes are accepted only while the block is stopped, and apply
+       from the next symbol.
+     - *test=registers*: a type write mid-symbol is refused and the symbol
+       equals the model's.
