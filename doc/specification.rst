@@ -272,9 +272,10 @@ address digit ``q`` raised by 2:
      - 4
 
 Cycle ``c`` (0 to 511) of a pass gives the first butterfly digit ``q`` = bit 0
-of ``c`` and the other four digits, in ascending order of digit number, from
-bits 8:1. At PPC 4 the second butterfly is not built, and cycle ``c`` (0 to
-1,023) gives digit ``q`` from bits 1:0.
+of ``c`` and the other four digits, lowest digit number first, from bits 2:1,
+4:3, 6:5 and 8:7. At PPC 4 the second butterfly is not built, and cycle ``c``
+(0 to 1,023) gives digit ``q`` from bits 1:0 and the other digits from bits
+3:2 to 9:8. The order of cycles changes no result.
 
 An address ``n`` is stored in bank and row
 
@@ -290,7 +291,10 @@ pass.
 
 In passes 1 to 5 both butterflies have the same ``j`` and share their twiddles.
 In pass 0 the pairing digit is part of ``j``, and the second butterfly's index
-is ``j + 512``, so its twiddle ``m`` is the first's rotated by ``s m pi/4``:
+is ``j + 512``, so its twiddle ``m`` is the first's rotated by ``s m pi/4``.
+At either PPC, every pass-0 butterfly with ``j >= 512`` takes the twiddle of
+``j - 512`` rotated in this way, which can differ by 1 in the last place from a
+direct look-up:
 
 .. code-block:: text
 
@@ -309,7 +313,7 @@ output, the sample is ``y / 2``, and
 
 .. code-block:: text
 
-   P = yI^2 + yQ^2                         (35 bits, unsigned)
+   P = yI^2 + yQ^2                         (36 bits, unsigned)
    clip when THRESH != 0 and P > 4 THRESH^2
 
 The scale ``g`` comes from the log domain without a divider. For an unsigned
@@ -332,7 +336,8 @@ is measured by the reference model and quoted in *Reference model* below.
 Projection lanes
 ~~~~~~~~~~~~~~~~
 
-On the last pass of each iteration's FFT, each output bin ``z`` is replaced:
+On the last pass of each iteration's FFT, each output bin ``z``, after
+rounding and saturation, is replaced:
 
 * A bin outside both windows: zero.
 * A bin in a window whose slot is not present in the symbol's half, or whose
@@ -406,6 +411,50 @@ edge, so read data is registered beside each macro. In ``test_mode`` every
 macro is deselected. After reset, a zeroing sweep writes zero to every row of
 the eight banks (512 cycles) before the first symbol can start. The twiddle
 table is not cleared by any reset.
+
+Reference model
+---------------
+
+The reference model is a SystemVerilog package that the testbench uses
+directly. It is bit-exact with the RTL at every stored sample and is written
+from this specification alone. ``make model`` runs its own checks, which also
+run in CI:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - (bank, row) bijection over 4,096 addresses
+     - no collision
+   * - distinct banks in every cycle of all 12 passes
+     - 8 at PPC 8, 4 at PPC 4; every address once a pass
+   * - window bins a cycle in the last FFT pass
+     - at most 2 (one of each window)
+   * - pass-0 rotation against a direct look-up
+     - at most 1 in the last place
+   * - clipped magnitude against ``THRESH``, 1,000 to 32,767
+     - -0.26% to +0.39%
+   * - clipped magnitude against ``THRESH``, 100
+     - -1.30% to +0.44%
+   * - ``ITER`` 0 output against a floating-point inverse DFT
+     - RMS error 0.83, worst 7.99 in the last place
+
+A full MP3 symbol (458 carriers, QPSK of amplitude 4,096 a component,
+reference carriers at subcarriers 280 + 19 p) has an output RMS of 1,937 and a
+peak-to-average power ratio of 9.00 dB without clipping. After 32 iterations
+at ``THRESH`` = 3,293 (1.7 times the unclipped RMS) the ratio is 6.17 dB, with
+9,130 samples clipped. These figures come from ``make model``.
+
+Rounding is half up, so it is biased. Projection keeps an error that lies
+outward, and the bias builds up over the iterations. With ``THRESH`` = 0 and
+``ITER`` = 32 the output drifts by up to 79 in the last place against
+``ITER`` = 0, which is 2% of a carrier's amplitude and moves carriers only
+outward. Round-half-even would avoid this and is a candidate for a later
+revision.
+
+``CLIP_COUNT`` counts the samples with ``P > 4 THRESH^2`` over all clip passes
+of a symbol, at most 131,072.
 
 Clocks and resets
 -----------------
