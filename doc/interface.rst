@@ -265,7 +265,7 @@ are ignored on writes. The block is *stopped* when ``CTRL.RUN`` is 0 and
      - entry ``(offset - 0x800) / 4``: ``C`` in bits 31:16, ``S`` in bits 15:0
 
 Right after ``rst_n`` is released, ``STATUS`` reads ``SWEEP`` = 1 and
-``STOPPED`` = 1 until the zeroing sweep ends (512 cycles of ``clk``).
+``STOPPED`` = 1 until the zeroing sweep ends (520 cycles of ``clk``).
 
 Refused accesses
 ~~~~~~~~~~~~~~~~

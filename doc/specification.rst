@@ -409,7 +409,7 @@ Memories
 Each macro sits behind a wrapper. The macros give read data after the falling
 edge, so read data is registered beside each macro. In ``test_mode`` every
 macro is deselected. After reset, a zeroing sweep writes zero to every row of
-the eight banks (512 cycles) before the first symbol can start. The twiddle
+the eight banks (520 cycles with the write pipeline) before the first symbol can start. The twiddle
 table is not cleared by any reset.
 
 Reference model
