@@ -1,0 +1,19 @@
+# Tool commands
+
+# Threads for synthesis and layout, the same in every run
+THREADS ?= 8
+
+# Synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Place and route, with OpenROAD's scripts
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# Simulation and equivalence
+SIM = poppy
+export SIM_RUN = poppy sim --threads 2 --build-threads 2
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+EQUIV = eqcheck
