@@ -5,7 +5,11 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/.." && pwd)
 build=${BUILD_DIR:-$repo/build/model}
-SIM=${SIM:-poppy sim --threads 2 --build-threads 2}
+if [ -z "${SIM_RUN:-}" ]; then
+  echo "run_model: FAIL, SIM_RUN names no simulator (make model sets it)"
+  exit 1
+fi
+SIM=$SIM_RUN
 seed=${SEED:-1}
 
 # Write the file list
