@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at the slow corner
+(ss_100C_1v60) for setup and the fast corner (ff_n40C_1v95) for hold. Slack
+is in ns, area in um2 of standard cells without taps or fill. A run that
+decided something has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - 01
+     - 66b314f
+     - placement (ideal clocks)
+     - -0.13
+     - -0.31
+     - not run
+     - not run
+     - not run
+     - 702,000
+     - ``01_first_placement.rst``
