@@ -33,8 +33,8 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: all views synth units floorplan place model bench signoff-early check-floorplan test-check-floorplan \
-        picture ir ci signoff clean FORCE
+.PHONY: all views synth units floorplan place cts route final model bench signoff-early check-floorplan test-check-floorplan \
+        picture picture-route clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
 
 # Run-time views
@@ -86,6 +86,74 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	INPUT_DB=$(BUILD)/floorplan/$(DESIGN).odb RESULTS_DIR=$(@D) $(PNR) -log $(@D)/place.log flow/place.tcl
 place: $(BUILD)/place/$(DESIGN).odb
 
+# Clock tree: trunk, trees, repair at both corners
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(SRAM_VIEWS) FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/cts.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$(BUILD)/place/$(DESIGN).odb RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
+	    $(PNR) -log $(@D)/cts.log flow/cts.tcl
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+# Routing: global route, repair, antennas, decap, detailed route, fill
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb $(SRAM_VIEWS) FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/route.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
+	    $(PNR) -log $(@D)/route.log flow/route.tcl
+route: $(BUILD)/route/$(DESIGN).odb
+
+# Final database, netlist, constraints and abstract
+FINAL = $(BUILD)/final
+VIEW_CORNERS = ss tt ff
+$(FINAL)/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(SRAM_VIEWS) FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/final.tcl -- '$(PNR_VERSION)'
+
+$(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb RESULTS_DIR=$(@D) $(PNR) -log $(@D)/final.log flow/final.tcl
+
+# Parasitics and timing view of each corner, from constraints without the slow library's drivers
+$(FINAL)/$(DESIGN).views.sdc: $(SDC_FILE) $(FINAL)/$(DESIGN).odb
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(FINAL)/$(DESIGN).%.lib: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).views.sdc
+	INPUT_DB=$< RESULTS_DIR=$(@D) CORNERS=$* FINAL_CORNER=$* SDC_FILE=$(FINAL)/$(DESIGN).views.sdc \
+	    $(PNR) -log $(@D)/final.$*.log flow/final.tcl
+
+# Stream-out with the kit's layouts
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
+	rm -f $@
+	RESULTS_DIR=$(@D) klayout -zz -r flow/gds.py 2>&1 | tee $(@D)/gds.log
+	test -s $@ && ! grep -q 'gds: FAIL' $(@D)/gds.log
+
+final: $(FINAL)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN).$(corner).lib)
+
+# Pictures of the routed layout and of global-route congestion
+picture-route: route
+	DEF=$(BUILD)/route/$(DESIGN).def PICTURE=$(BUILD)/$(DESIGN).route.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	DEF=$(BUILD)/cts/$(DESIGN).def PICTURE=$(BUILD)/$(DESIGN).congestion.png CONGESTION=1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl
+
+# Own clock tree check on the final layout, and its check on a bad input
+clock-check: final
+	$(PYTHON) scripts/clock_tree_check --results $(FINAL)
+
+test-clock-check: final
+	@echo "test-clock-check: a skew limit of 10 ps must fail"
+	! $(PYTHON) scripts/clock_tree_check --results $(FINAL) --modes func --corners ss --max-skew 0.01
+	@echo "test-clock-check: PASS, the check failed as it should"
+
+# Verdict on the routed layout, and its check on bad inputs
+check-route: test-check-route route
+	$(PYTHON) scripts/check_route.py $(BUILD)/route
+
+test-check-route:
+	$(PYTHON) scripts/check_route.py --self-test
+
 # Static drop on the placed grid
 ir: place
 	@mkdir -p $(BUILD)/ir
@@ -116,7 +184,8 @@ signoff-early: place
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
-ci: test-check-floorplan check-floorplan signoff-early bench
+ci: test-check-floorplan check-floorplan signoff-early test-check-route check-route bench
 
 clean:
 	rm -rf $(BUILD)
+include checks.mk

@@ -74,3 +74,49 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 8
 export SCAN_PCLK_CHAIN = 7
 export SCAN_ENABLE = scan_en
+
+# Corners loaded from the clock tree on: setup repaired at ss, hold at ff
+export LAYOUT_CORNERS = ss ff
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree: a trunk of inverters from the clk pin to a tap in the middle of the core
+export CTS_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
+export CTS_TRUNK_STAGES = 4
+export CTS_TAP_X = 2635
+export CTS_MACRO_BUFFER = sky130_fd_sc_hd__clkbuf_4
+
+# Global routing: capacity cut on met1 and met2
+# The router closes met3 and met4 without a reserve, and larger cuts left overflow in the centre band.
+export GRT_LAYER_ADJUSTMENTS = met1 0.1 met2 0.05 met3 0 met4 0
+# Setup kept in hand on global routes: extraction with the slow corner's wires took about 0.2 ns more
+export ROUTE_SETUP_SLACK_MARGIN = 0.2
+
+# Antenna diodes, and the margin kept below the ratios
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+
+# Decoupling before detailed routing, in pF: each cell's gate capacitance from its drawn gates
+export DECAP_TARGET_CAP = 200
+export DECAP_CELLS = sky130_fd_sc_hd__decap_12 0.056 sky130_fd_sc_hd__decap_8 0.0345 \
+    sky130_fd_sc_hd__decap_6 0.0235 sky130_fd_sc_hd__decap_4 0.0125 sky130_fd_sc_hd__decap_3 0.007
+
+# Detailed routing
+export DROUTE_END_ITER = 64
+
+# Fill: decap and filler cells in the rows, metal by the platform's rules
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 \
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+export FILL_RULES = $(PLATFORM_DIR)/fill.json
+
+# Extraction rules from the kit, by corner
+export RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_MAX = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_NOMINAL = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+export RCX_RULES_MIN = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+# Stream-out: the kit's cell and SRAM layouts, and the platform's layer map
+export SC_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
