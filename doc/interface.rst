@@ -92,7 +92,7 @@ Ports
      - in
      - 12
      - ``pclk``
-     - byte address; bits 1:0 are ignored
+     - byte address of a word; bits 1:0 must be zero
    * - ``apb_pwdata``
      - in
      - 32
@@ -274,6 +274,7 @@ An access ends with ``apb_pslverr`` high, and a write takes no effect, in
 these cases:
 
 * an address with no register;
+* an address whose bits 1:0 are not zero;
 * a write to ``STATUS``, ``CLIP_COUNT`` or ``SYMBOLS``;
 * a write to ``ITER`` above its largest value;
 * a write to ``TYPE`` or ``TWIDDLE`` while the block is not stopped;

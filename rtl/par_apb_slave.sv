@@ -32,6 +32,7 @@ module par_apb_slave (
     logic [1:0] settle;
     logic settled;
     logic open_access;
+    logic aligned;
     logic start;
 
     // Synchronize the acknowledge and the core reset state
@@ -64,7 +65,8 @@ module par_apb_slave (
     // Start a request once the previous handshake has fully returned to idle
     // The request starts in the setup cycle to save a cycle, and an error response waits for the access phase.
     assign open_access = apb_psel && !apb_pready && settled;
-    assign start = open_access && !req && !ack_seen && core_seen;
+    assign aligned = apb_paddr[1:0] == 2'b00;
+    assign start = open_access && aligned && !req && !ack_seen && core_seen;
 
     // Hold the request fields while the request is high
     always_ff @(posedge pclk) begin
@@ -78,6 +80,7 @@ module par_apb_slave (
     // Complete accesses
     // While the core reset is seen, the request is withdrawn and every access, waiting or new, ends
     // with an error. Read data and error are sampled only after the synchronized acknowledge.
+    // A misaligned access is refused here and never reaches the clk domain.
     always_ff @(posedge pclk or negedge presetn_sync) begin
         if (!presetn_sync) begin
             req <= 1'b0;
@@ -100,6 +103,10 @@ module par_apb_slave (
                 apb_prdata <= rsp_rdata;
             end else if (start) begin
                 req <= 1'b1;
+            end else if (open_access && apb_penable && !aligned && !req) begin
+                apb_pready <= 1'b1;
+                apb_pslverr <= 1'b1;
+                apb_prdata <= '0;
             end
         end
     end
