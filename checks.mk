@@ -2,14 +2,16 @@
 
 CHECKS_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 4
-LAST_DB = $(BUILD)/$(LAST_STAGE)/$(DESIGN).odb
+# The netlist checks read the routed design
+CHECK_STAGE ?= route
+LAST_DB = $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 CHECK_NETLIST = $(CHECKS_DIR)/netlist/$(DESIGN).v
 EQUIV_NETLIST = $(CHECKS_DIR)/netlist/$(DESIGN).equiv.v
 SCAN_OUTPUTS = scan_out*
 SCAN_REPORT = $(BUILD)/place/place.log
 export CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-.PHONY: netlist equiv test-equiv scan-check test-scan-check xcheck-netlist test-xcheck-netlist
+.PHONY: netlist equiv test-equiv scan-check test-scan-check xcheck xcheck-netlist test-xcheck-netlist
 
 # Netlist of the last layout, and a copy without the scan outputs
 $(CHECK_NETLIST) $(EQUIV_NETLIST) &: $(LAST_DB) scripts/write_netlist.tcl
@@ -24,6 +26,10 @@ scan-check: $(CHECK_NETLIST)
 
 test-scan-check: $(CHECK_NETLIST)
 	scripts/scan_shift --broken $(CHECK_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/scan_broken
+
+# Unknowns on the control outputs after reset, on the RTL with its own check on a missing reset
+xcheck:
+	scripts/xcheck.sh $(BUILD)/checks/xcheck_rtl
 
 # Unknowns on the control outputs after reset, and the check on a flip-flop without reset
 xcheck-netlist: $(CHECK_NETLIST)

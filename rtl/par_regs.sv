@@ -86,6 +86,7 @@ module par_regs #(
     logic [17:0] clip_last;
     logic [15:0] symbols;
     logic [15:0] type_we;
+    logic [15:0] type_gate_on;
     logic [15:0] type_clk;
 
     // Synchronize the request
@@ -274,9 +275,14 @@ module par_regs #(
 
         assign type_we[w] = write_cmd && hit_type && stopped && cmd_addr[3:0] == w;
 
+        // Open the gate while reset is held
+        // A flip-flop behind a closed gate sees no clock edge, so a simulation that starts with the
+        // reset already low would never apply it.
+        assign type_gate_on[w] = type_we[w] || !rst_n;
+
         par_clock_gate u_gate (
             .clk     (clk),
-            .enable  (type_we[w]),
+            .enable  (type_gate_on[w]),
             .scan_en (scan_en),
             .gclk    (type_clk[w])
         );
