@@ -175,16 +175,33 @@ model:
 	model/run_model.sh
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
 
 # Sign-off
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The project's own checks, beside the sign-off command
+OWN_CHECKS = model test-check-floorplan check-floorplan test-check-route check-route \
+    clock-check test-clock-check equiv scan-check test-scan-check xcheck xcheck-netlist test-xcheck-netlist
 
-ci: test-check-floorplan check-floorplan signoff-early test-check-route check-route bench
+# Every stage from a clean build to GDS, the own checks and the whole sign-off
+signoff:
+	scripts/run_targets.sh own-checks final $(OWN_CHECKS); own=$$?; \
+	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
+	test $$own -eq 0 -a $$verdict -eq 0
+
+# Continuous integration: bench and mutants, the flow through detailed routing, and the own checks
+CI_TARGETS = bench mutants signoff-early $(OWN_CHECKS)
+
+ci:
+	scripts/run_targets.sh ci $(CI_TARGETS)
 
 clean:
 	rm -rf $(BUILD)

@@ -264,6 +264,10 @@ are ignored on writes. The block is *stopped* when ``CTRL.RUN`` is 0 and
      - none
      - entry ``(offset - 0x800) / 4``: ``C`` in bits 31:16, ``S`` in bits 15:0
 
+``CLIP_COUNT`` and ``STATUS.BUSY`` change when the drain has read the last
+sample of a symbol from the banks, at most 20 ``clk`` cycles after
+``ps_last`` is taken.
+
 Right after ``rst_n`` is released, ``STATUS`` reads ``SWEEP`` = 1 and
 ``STOPPED`` = 1 until the zeroing sweep ends (520 cycles of ``clk``).
 

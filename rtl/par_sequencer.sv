@@ -287,7 +287,13 @@ module par_sequencer
                     thresh4_sq <= {3'b000, product[29:0], 2'b00};
                     lg_thresh2 <= {1'b0, lead, par_datapath_pkg::LOG_TABLE[normal[14:7]]};
                 end else if (nibble != 2'd3) begin
-                    sum_low[4*nibble +: 4] <= nibble_sum[3:0];
+                    // Select the nibble by case rather than by a variable part-select, whose
+                    // translation by the mutation tool reads unknown bits in simulation.
+                    case (nibble)
+                        2'd0: sum_low[3:0] <= nibble_sum[3:0];
+                        2'd1: sum_low[7:4] <= nibble_sum[3:0];
+                        default: sum_low[11:8] <= nibble_sum[3:0];
+                    endcase
                     sum_carry <= nibble_sum[4];
                 end else begin
                     product <= {1'b0, nibble_sum[3:0], sum_low, product[14:1]};
