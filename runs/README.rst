@@ -29,3 +29,13 @@ decided something has a record beside this table.
      - not run
      - 702,000
      - ``01_first_placement.rst``
+   * - 02
+     - 4736498
+     - final: routed, filled, GDS and views
+     - +0.20
+     - 0
+     - +0.04 (ff)
+     - 0
+     - 0
+     - 966,263
+     - ``02_first_route.rst``
