@@ -41,7 +41,7 @@ set net $clk_net
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
     set inst [odb::dbInst_create $block $trunk_master clk_trunk_$stage]
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block [expr {$stage == $trunk_stages - 1 ? "clk_tap" : "clk_trunk_$stage"}]]
+    set net [odb::dbNet_create $block [expr {$stage == $trunk_stages - 1 ? "clk_tap" : "clk_trunk_net_$stage"}]]
     [$inst findITerm Y] connect $net
     place_near $inst [expr {$trunk_x0 + $stage * ($tap_x - $trunk_x0) / ($trunk_stages - 1)}] $trunk_y
 }
