@@ -26,7 +26,7 @@ the reference model's own checks (``make model``) or layout runs recorded in
      - blocker
      - The index is the sideband and ``|k| - 256``; the window is 291 to 546 a
        side, and the slot is ``{map_index[9], map_index[7:0]}``.
-     - *test=mp3*: a full MP3 symbol against the model, and words at 290,
+     - *test=window*: a full MP3 symbol against the model, and words at 290,
        291, 546 and 547 on both sides.
    * - R2
      - Pairing the last FFT pass on digit 1 met up to four window bins in a
@@ -42,7 +42,7 @@ the reference model's own checks (``make model``) or layout runs recorded in
      - serious
      - A half is released after its last read: the end of the last projection
        pass, or the end of the load when ``ITER`` is 0.
-     - *test=iter0*: three symbols at ``ITER`` 0, then ``ITER`` changed between
+     - *test=iter*: three symbols at ``ITER`` 0, then ``ITER`` changed between
        0 and 32 from symbol to symbol.
    * - R4
      - ``PART_EN`` applied at intake with its current value and at projection
@@ -122,7 +122,7 @@ the reference model's own checks (``make model``) or layout runs recorded in
        is a requirement on the neighbour and is listed as open in the
        integration notes until its owner accepts it.
      - *test=workload* measures the period with a shaper that never stalls;
-       *test=backpressure* shows that stalls only delay the output.
+       *test=stress* shows that stalls only delay the output.
    * - S3
      - A type bit written during iteration 5 changed a reference carrier into
        a data carrier for the rest of the symbol, which was then sent with a

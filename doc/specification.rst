@@ -456,6 +456,97 @@ revision.
 ``CLIP_COUNT`` counts the samples with ``P > 4 THRESH^2`` over all clip passes
 of a symbol, at most 131,072.
 
+RTL structure
+-------------
+
+The RTL is one module a file in ``rtl/``. The macros, the clock gates and the
+synchronizers sit behind the wrappers ``par_sram``, ``par_clock_gate``,
+``par_sync`` and ``par_reset_sync``. Cell counts are those of the first
+synthesis (run 01), with the modules kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+     - cells
+   * - ``bonnethead_par``
+     - top level, reset synchronizers
+     - 120
+   * - ``par_apb_slave``
+     - APB slave in ``pclk``, request and acknowledge handshake
+     - 174
+   * - ``par_regs``
+     - registers, type table behind 16 clock gates, twiddle write port
+     - 1,549
+   * - ``par_intake``
+     - mapper link, window check, presence bits, intake halves I0 and I1
+     - 4,736
+   * - ``par_engine``
+     - the transform engine and the pulse-shaper link
+     - 73,707
+   * - ``par_sequencer``
+     - sweep, load, passes, iterations, drain start, symbol constants
+     - 1,069
+   * - ``par_addr_gen``
+     - addresses, banks and crossbar selects, twiddle exponents, projection modes and original-value reads
+     - 5,588
+   * - ``par_bank`` (8)
+     - working banks B0 to B7 with their capture and write registers
+     - 696
+   * - ``par_read_xbar``, ``par_write_xbar``
+     - crossbars between banks and lanes
+     - 3,866
+   * - ``par_twiddle``
+     - twiddle copies T0 and T1, octant folding, pass-0 rotation
+     - 3,863
+   * - ``par_butterfly`` (2)
+     - radix-4 adds
+     - 2,818
+   * - ``par_lane`` (8), with ``par_clip_front`` and ``par_cmul``
+     - clip front end and the multiplier
+     - 53,809
+   * - ``par_project`` (8)
+     - projection
+     - 912
+   * - ``par_drain``, ``par_output``
+     - drain order and zero write-back, output buffer and port flip-flops
+     - 1,720
+
+Verification
+------------
+
+The testbench is written from this specification and the interface document
+and uses the reference model for every output sample. It runs in Verilator
+through the sign-off command and in the project's simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - three MP3 symbols back to back at ``ITER`` 32 with no stall; prints ``FIGURE symbol_cycles``
+   * - ``window``
+     - a full MP3 symbol, and words at 290, 291, 546 and 547 on both sides
+   * - ``iter``
+     - ``ITER`` 0 for three symbols, then 32 and 0 again
+   * - ``partition``
+     - ``PART_EN``, ``THRESH`` and ``ITER`` written during intake and processing, dropped last words, ``RUN`` cleared mid-symbol
+   * - ``registers``
+     - reset values, read-back, every refused access, error counters, ``STATUS``, ``CLIP_COUNT``
+   * - ``stress`` (3 seeds)
+     - random back-pressure on both links, symbols of 0, 1, 458 and 512 carriers, duplicates and host-band words
+   * - ``resets`` (2 seeds)
+     - each reset alone in mid-traffic, both at their minimum length, from a random start state, in each cycle of an APB access, and an access in the first cycle after each reset
+
+Short scripts of the project cover what the sign-off command does not: a scan
+shift through all eight chains on the routed netlist, a four-state
+simulation of the RTL and of the routed netlist in which no control output is
+unknown after reset, the clock insertion and skew at every register and SRAM
+clock pin, the floorplan and routing targets, and the equivalence of the
+routed netlist with the RTL. Each was seen to fail on a bad input.
+
 Clocks and resets
 -----------------
 
