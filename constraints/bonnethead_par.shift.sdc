@@ -29,6 +29,10 @@ set_load 0.020 [all_outputs]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode: the resets bypass their synchronizers and the macros are deselected
 set_case_analysis 1 [get_ports test_mode]
+# Resets: the tester holds both inactive through shift
+# In test mode each reset port drives its flip-flops straight, and a reset during shift would
+# clear the chains, so shift never moves them.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -63,11 +67,6 @@ set_input_delay {*}$at_pclk -min 0.0 $pclk_inputs
 set_output_delay {*}$at_pclk -max 10.0 $pclk_outputs
 set_output_delay {*}$at_pclk -min 0.0 $pclk_outputs
 
-# Bound the resets, which test mode takes straight to the flip-flops
-# The tester holds them inactive through shift, and the bound keeps their arrival within half a shift period.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# Drop their hold checks, as their release is not timed to either clock
-set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Bound the functional crossings from clk to pclk to half a shift period
 # No chain crosses between the clocks, so these are capture paths through synchronizers and held data.

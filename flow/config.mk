@@ -20,10 +20,12 @@ export CORNERS = ss
 
 # Cells kept out of synthesis and repair
 # Enable flip-flops are barred because their scan twin (sedfxtp) costs 0.4 ns at the slow corner.
+# and2_0 is barred because its implant breaks npc.2 against most neighbours (55 markers in run 03).
 export DONT_USE_CELLS = \
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
     sky130_fd_sc_hd__lpflow_* \
-    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* \
+    sky130_fd_sc_hd__and2_0
 # Scan flip-flops come in only by the scan swap after the floorplan
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) \
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*

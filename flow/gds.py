@@ -25,7 +25,9 @@ lefdef.lef_files = [os.path.abspath(os.environ["TECH_LEF"]), os.path.abspath(os.
                     os.path.join(views, os.environ["SRAM_NAME"] + ".lef")]
 lefdef.read_lef_with_def = False
 lefdef.macro_layout_files = [os.environ["SC_GDS"], os.environ["SRAM_GDS"]]
-lefdef.macro_resolution_mode = 0
+# Take every macro's layout from the kit's GDS. The SRAM's LEF names no FOREIGN cell, and the
+# default mode would draw its LEF abstract in its place.
+lefdef.macro_resolution_mode = 2
 
 options.lefdef_config = lefdef
 

@@ -32,3 +32,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into eight chains after a first placement; scan_out is tied low in the RTL"
+
+# Clock-domain crossings of the register handshake, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-stage synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "held stable while the request is high, and taken in clk only after the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
+reason = "held stable while the acknowledge is high, and sampled in pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_up"]
+reason = "the core's reset state, synchronized into pclk, so that the APB slave refuses every access while rst_n is asserted"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset port, asserted asynchronously and released through its two-stage synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "APB reset port, asserted asynchronously and released through its two-stage synchronizer in pclk"
+
+# Registers that the RTL check cannot pair by name
+[[retimed]]
+registers = ["u_engine.u_addr_gen.pipe_valid*", "u_engine.u_sequencer.clipped_cycle*"]
+reason = "the RTL check finds no partner for pipe_valid[15] of the address pipeline or for the four clip-count bits, although both the RTL and the netlist hold registers of those names (the RTL reader names the first after its alias pipe[15].valid), and the registers they feed then differ from free start states; the equivalence checker proves the routed netlist equal to the RTL (make equiv)"
