@@ -198,7 +198,7 @@ signoff:
 	test $$own -eq 0 -a $$verdict -eq 0
 
 # Continuous integration: bench and mutants, the flow through detailed routing, and the own checks
-CI_TARGETS = bench mutants signoff-early $(OWN_CHECKS)
+CI_TARGETS = bench mutants coverage signoff-early $(OWN_CHECKS)
 
 ci:
 	scripts/run_targets.sh ci $(CI_TARGETS)

@@ -15,6 +15,15 @@ rate) and on the APB clock ``pclk`` at 50 MHz, which is asynchronous to it.
 Ports and registers are specified in the *Bonnethead-PAR interface*
 document. This document specifies what happens behind them.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it, after the first whole
+sign-off run (run 03) and the fixes it called for. From then on an RTL change
+needs a reason from a report, a review or a failing test, and the record of
+the run in ``runs/`` names it. The outline joins the specification's limits
+at the freeze: the proposed core is given in *Floorplan*.
+
 Sizing
 ------
 
@@ -638,10 +647,18 @@ utilization of cells, taps and macros over the core.
 
 A west zone of about 360 um holds the APB slave, the registers, the crossings,
 the resets and test control. Six macro columns follow, with 100 um gaps: I0
-over T0, I1 over T1, then B0 to B3 over B4 to B7. An east channel of about
-140 um holds the output stage and the pulse-shaper pins at the east end of the
-south edge, with free rows for the port flops of the next revision's east-edge
-pins. The orientations turn every ``dout1`` edge toward the centre band.
+over T0, I1 over T1, then B0 to B3 over B4 to B7. An east channel holds the
+output stage and the pulse-shaper pins at the east end of the south edge, with
+free rows for the port flops of the next revision's east-edge pins. The
+orientations turn every ``dout1`` edge toward the centre band.
+
+The widths add up to 360 + 6 x 683.1 + 5 x 100 = 4,959 um before the east
+channel, so the 5,250 um core leaves 291 um there. The heights add up to
+2 x 110 + 2 x 416.5 + 585 = 1,638 um. The macros take 3,414,462 um2 and the
+routed cells and taps about 1,050,000 um2 (run 02), which is 51.85% of the
+present core. A core of 11,182 sites by 591 rows (5,143.7 x 1,607.5 um, 3.2:1)
+gives 54.0%: it leaves an east channel of 185 um and a centre band of 553 um,
+and is the outline proposed for the RTL freeze.
 
 Signals use met1 to met4. The grid has met1 rails, met4 straps and met5 straps
 at the chip grid's pitch, which carry no signal. The macros' rings are sealed

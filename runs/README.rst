@@ -39,3 +39,23 @@ decided something has a record beside this table.
      - 0
      - 966,263
      - ``02_first_route.rst``
+   * - 03
+     - afee485
+     - whole sign-off: FAIL (crossings, shift slack, rtl, lvs, npc.2)
+     - +0.20
+     - 0
+     - +0.099
+     - 0
+     - 55
+     - 946,330
+     - ``03_first_signoff.rst``
+   * - 04
+     - 3f0c2de
+     - whole sign-off: SIGNOFF PASS, both modes
+     - +0.412
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 948,675
+     - ``03_first_signoff.rst`` (fixes)
