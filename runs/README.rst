@@ -50,7 +50,7 @@ decided something has a record beside this table.
      - 946,330
      - ``03_first_signoff.rst``
    * - 04
-     - 3f0c2de
+     - 1029c62
      - whole sign-off: SIGNOFF PASS, both modes
      - +0.412
      - 0
