@@ -7,7 +7,7 @@ EQUIV_WALL ?= 3600
 export EQUIV_WALL CHECK_THREADS
 
 # Synthesis again, with its inner stages as hints
-$(EQUIV_STAGES): $(BUILD)/synth/inputs.sha $(SRAM_VIEWS) tools/equiv_synth.tcl tools/synth.tcl
+$(EQUIV_STAGES): $(SYNTH_DIR)/inputs.sha $(SRAM_VIEWS) tools/equiv_synth.tcl tools/synth.tcl
 	@rm -rf $(EQUIV_DIR)/stages $(EQUIV_DIR)/synth
 	@mkdir -p $(EQUIV_DIR)/synth
 	RTL_FILES='$(RTL_FILES)' RESULTS_DIR=$(EQUIV_DIR)/synth STAGES_DIR=$(EQUIV_DIR)/stages THREADS=$(CHECK_THREADS) \
