@@ -111,7 +111,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Slew limit for the whole design
-# The SRAMs' address and mask pins carry a 0.04 ns limit that no cell meets, which the run-time
-# Liberty leaves out. Those pins are held to this limit instead, which keeps them near the range
-# of the macro's tables, where the cells' own limit of 1.5 ns would leave them far beyond it.
+# The SRAMs' input pins are held to 0.2 ns instead, by the limit in the layout's copy of their
+# Liberty, as the timer takes no slew limit on a single pin from constraints. The kit's own
+# 0.04 ns on the address and mask pins is the end of its tables, which no cell meets.
 set_max_transition 0.75 [current_design]

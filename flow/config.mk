@@ -14,6 +14,8 @@ export LIB_FAST = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
 export SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
 export SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+# Slew limit on every SRAM input pin, in ns, written into the run-time Liberty
+export SRAM_INPUT_SLEW = 0.2
 
 # Timing corners loaded by the layout steps
 export CORNERS = ss
@@ -30,9 +32,9 @@ export DONT_USE_CELLS = \
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) \
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 
-# Outline: core about 5,250 x 1,640 um, snapped to sites (0.46 um) and rows (2.72 um)
-export CORE_SITES = 11413
-export CORE_ROWS = 603
+# Outline: core 5,143.7 x 1,607.5 um (3.2:1), 54% utilization, snapped to sites (0.46 um) and rows (2.72 um)
+export CORE_SITES = 11182
+export CORE_ROWS = 591
 export CORE_MARGIN_X = 10.12
 export CORE_MARGIN_Y = 10.88
 
@@ -46,7 +48,7 @@ export MACRO_TOP_GRID = 6.9
 export MACRO_TOP_OFFSET = 0.8
 
 # Keep-out around every macro, and rows held free along the core's east edge for the
-# next revision's east-edge pin flops
+# next revision's east-edge port flops
 export MACRO_HALO = 6
 export EAST_RESERVE = 40
 
@@ -85,7 +87,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # Clock tree: a trunk of inverters from the clk pin to a tap in the middle of the core
 export CTS_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
 export CTS_TRUNK_STAGES = 4
-export CTS_TAP_X = 2635
+export CTS_TAP_X = 2582
 export CTS_MACRO_BUFFER = sky130_fd_sc_hd__clkbuf_4
 
 # Global routing: capacity cut on met1 and met2

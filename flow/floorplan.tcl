@@ -94,13 +94,41 @@ foreach left [lrange $column_x 0 end-1] right [lrange $column_x 1 end] {
     }
 }
 
-# Hold rows free along the east edge for the next revision's east-edge pin flops
-# The blockage is soft because the taps in those rows must stay, and repair may still use the rows.
-create_blockage -soft -region [list [expr {$core_x1 - $::env(EAST_RESERVE)}] $core_y0 $core_x1 $core_y1]
-
 # Taps, with rows cut around the macros
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
     -halo_width_x $halo -halo_width_y $halo
+
+# Hold rows free along the east edge for the next revision's east-edge port flops
+# Hard blockages fill each row between its taps, so that repair and legalisation leave the rows
+# empty while the taps stay legal. The next revision removes them.
+set reserve_x0 [expr {round(($core_x1 - [snap $::env(EAST_RESERVE) $site_width]) * $dbu)}]
+set reserve_x1 [expr {round($core_x1 * $dbu)}]
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $reserve_x0} continue
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set reserve_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $reserve_x0} continue
+    set row_y0 [$box yMin]
+    set row_y1 [$box yMax]
+    set spans {}
+    if {[dict exists $taps $row_y0]} { set spans [lsort -integer -index 0 [dict get $taps $row_y0]] }
+    set x $reserve_x0
+    foreach span [concat $spans [list [list $reserve_x1 $reserve_x1]]] {
+        lassign $span left right
+        if {$left > $x} {
+            odb::dbBlockage_create $block $x $row_y0 $left $row_y1
+            incr reserve_count
+        }
+        set x [expr {max($x, $right)}]
+    }
+}
+puts "floorplan: east reserve of $::env(EAST_RESERVE) um held by $reserve_count blockages between its taps"
 
 # Power grid
 source $::env(FLOW_DIR)/pdn.tcl

@@ -23,11 +23,15 @@ proc write_view {path text} {
     puts "views: wrote $path"
 }
 
-# Copy the Liberty without the address and mask slew limit
-# No driver meets the kit's 0.04 ns there, and repair stops on it at the slow corner.
-# The constraints set a limit of their own on those pins.
+# Copy the Liberty with a slew limit of 0.2 ns on every input pin
+# The kit's 0.04 ns on the address and mask pins is the end of the tables, which no driver meets,
+# and repair stops on it at the slow corner. Without a limit, the pins would take the design's
+# 0.75 ns, nearly twenty times past the tables. The requests are registered beside each macro,
+# so 0.2 ns costs little. The timer takes a slew limit on a pin only from Liberty.
 set count [regsub -all -line {^[ \t]*max_transition[ \t]*:[ \t]*0\.04[ \t]*;[ \t]*\n} [read_text $::env(SRAM_LIB)] {} liberty]
 if {$count != 3} { error "views: expected 3 address and mask slew limits in $::env(SRAM_LIB), found $count" }
+set count [regsub -all -line {^([ \t]*)direction[ \t]*:[ \t]*input[ \t]*;[ \t]*$} $liberty "&\n\\1max_transition : $::env(SRAM_INPUT_SLEW) ;" liberty]
+if {$count != 9} { error "views: expected 9 input pins and buses in $::env(SRAM_LIB), found $count" }
 write_view $views/$sram.lib $liberty
 
 # Copy the LEF with a gate area on each input pin

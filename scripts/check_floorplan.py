@@ -9,15 +9,16 @@ import sys
 import tempfile
 
 # Targets of the specification, section Floorplan
-# Until RTL freeze the utilization fails only on a gross miss, and --strict holds it to the target.
+# The tolerance on utilization is derived there: a row of the outline is worth 0.09 points, and
+# closure moves the cell area by a few tenths of a point from run to run.
 TARGET_UTIL_PCT = 54.0
-GROSS_UTIL_PCT = 10.0
-STRICT_UTIL_PCT = 1.0
-CORE_WIDTH_UM = 5250.0
-CORE_HEIGHT_UM = 1640.0
-CORE_TOLERANCE = 0.03
-CENTRE_BAND_UM = 585.0
+UTIL_TOLERANCE_PCT = 0.5
+CORE_WIDTH_UM = 5143.7
+CORE_HEIGHT_UM = 1607.5
+CORE_TOLERANCE = 0.005
+CENTRE_BAND_UM = 550.0
 CENTRE_TOLERANCE_UM = 10.0
+RESERVE_HELD_SHARE = 0.99
 EAST_CHANNEL_MIN_UM = 140.0
 SHAPER_EAST_SHARE = 0.1
 TOP_SIGNAL_LAYER = "met4"
@@ -40,6 +41,9 @@ PIN_SIDES = [
     (r"^ps_", "south"),
     (r"^(apb_|clk$|pclk$|rst_n$|presetn$|scan_|test_mode$)", "west"),
 ]
+# The I/O ECO revision moves the pulse-shaper link to the east edge, into the east reserve's rows
+ECO_PIN_SIDES = [(r"^ps_", "east")] + PIN_SIDES[:1] + PIN_SIDES[2:]
+PHYSICAL_ONLY = ("sky130_fd_sc_hd__tapvpwrvgnd_", "sky130_fd_sc_hd__decap_", "sky130_fd_sc_hd__fill_")
 
 
 def log(message):
@@ -213,6 +217,13 @@ class Verdict:
         log(f"ok   {key}: {message}")
 
 
+def intersection(a, b):
+    """Area shared by two boxes, in square database units."""
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return float(width) * height if width > 0 and height > 0 else 0.0
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -222,7 +233,7 @@ def covers(outer, inner, slack):
             and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
 
 
-def check(settings, masters, design, strict=False):
+def check(settings, masters, design, revision="base"):
     verdict = Verdict()
     unit = float(design["units"])
     um = lambda value: value / unit
@@ -254,12 +265,13 @@ def check(settings, masters, design, strict=False):
     missing = sorted({master for _, master, _ in design["components"] if master not in masters})
     if missing:
         verdict.fail("views", f"no LEF size for {', '.join(missing[:5])}")
-    area = sum(masters[m][0] * masters[m][1] for _, m, _ in design["components"] if m in masters)
+    area = sum(masters[m][0] * masters[m][1] for _, m, _ in design["components"]
+               if m in masters and not m.startswith(PHYSICAL_ONLY[1:]))
     util = 100.0 * area / core_area
-    allowed = STRICT_UTIL_PCT if strict else GROSS_UTIL_PCT
-    message = (f"{util:.1f}% of cells, taps and macros over the core ({area:.0f} of {core_area:.0f} um2), "
-               f"target {TARGET_UTIL_PCT:.0f}% {'within' if strict else 'gross miss beyond'} {allowed:.0f} points")
-    if abs(util - TARGET_UTIL_PCT) > allowed:
+    message = (f"{util:.2f}% of cells, taps and macros over the core, decap and fill aside "
+               f"({area:.0f} of {core_area:.0f} um2), "
+               f"target {TARGET_UTIL_PCT:.0f}% within {UTIL_TOLERANCE_PCT} points")
+    if abs(util - TARGET_UTIL_PCT) > UTIL_TOLERANCE_PCT:
         verdict.fail("utilization", message)
     else:
         verdict.note("utilization", message)
@@ -356,9 +368,28 @@ def check(settings, masters, design, strict=False):
             channel = (boxes[a][2] + halo * unit, boxes[a][1], boxes[b][0] - halo * unit, boxes[a][3])
             if not any(covers(r, channel, slack) for r in soft):
                 gaps_open.append(f"{a}-{b}")
-    reserve = float(settings.get("EAST_RESERVE", "0"))
-    reserve_box = (core[2] - reserve * unit, core[1], core[2], core[3])
-    reserved = reserve == 0 or any(covers(b["rect"], reserve_box, slack) for b in design["blockages"])
+    # East reserve: blockages and taps must cover its rows in the base revision
+    site = masters.get("unithd", (0.46, 2.72, "CORE"))
+    reserve = round(float(settings.get("EAST_RESERVE", "0")) / site[0]) * site[0]
+    reserve_box = (core[2] - round(reserve * unit), core[1], core[2], core[3])
+    reserve_area = float(reserve_box[2] - reserve_box[0]) * (reserve_box[3] - reserve_box[1])
+    held = sum(intersection(b["rect"], reserve_box) for b in design["blockages"] if not b["partial"])
+    free_sites, reserve_sites, in_reserve = 0, 0, 0
+    for box in row_boxes:
+        reserve_sites += round(intersection(box, reserve_box) / (site[0] * site[1] * unit * unit))
+    for name, master, place in design["components"]:
+        if not place or master not in masters:
+            continue
+        box = (place[0], place[1], place[0] + masters[master][0] * unit, place[1] + masters[master][1] * unit)
+        taken = round(intersection(box, reserve_box) / (site[0] * site[1] * unit * unit))
+        if master.startswith(PHYSICAL_ONLY[0]):
+            held += intersection(box, reserve_box)
+            reserve_sites -= taken
+        elif not master.startswith(PHYSICAL_ONLY[1:]) and taken:
+            in_reserve += 1
+            free_sites -= taken
+    free_sites += reserve_sites
+    reserved = reserve == 0 or revision == "eco" or held >= RESERVE_HELD_SHARE * reserve_area
     problems = []
     if bare:
         problems.append(f"no hard blockage over the halo of {' '.join(sorted(bare))}")
@@ -367,17 +398,14 @@ def check(settings, masters, design, strict=False):
     if gaps_open:
         problems.append(f"no soft blockage in the gaps {' '.join(gaps_open)}")
     if not reserved:
-        problems.append(f"no blockage over the {reserve:.0f} um east reserve")
+        problems.append(f"blockages and taps cover {100.0 * held / reserve_area:.1f}% of the {reserve:.1f} um "
+                        f"east reserve, under {100 * RESERVE_HELD_SHARE:.0f}%")
     if problems:
         verdict.fail("keepouts", "; ".join(problems))
     else:
-        in_reserve = 0
-        for name, master, place in design["components"]:
-            if place and master in masters and "WELLTAP" not in masters[master][2]:
-                if overlaps((place[0], place[1], place[0] + 1, place[1] + 1), reserve_box):
-                    in_reserve += 1
         verdict.note("keepouts", f"halo {halo:g} um hard on all 12 macros, no cell inside; soft blockages in "
-                     f"all 10 gaps; {reserve:.0f} um east reserve holds {in_reserve} cells")
+                     f"all 10 gaps; {reserve:.2f} um east reserve holds {in_reserve} cells and has "
+                     f"{free_sites} of its {reserve_sites} sites free, taps, fill and decap aside")
 
     # Pin sides
     die = design["die"]
@@ -393,7 +421,8 @@ def check(settings, masters, design, strict=False):
         shape = pin.get("shape") or (0, 0, 0, 0)
         side = ("west" if x + shape[0] <= die[0] else "east" if x + shape[2] >= die[2] else
                 "south" if y + shape[1] <= die[1] else "north" if y + shape[3] >= die[3] else "inside")
-        expected = next((s for pattern, s in PIN_SIDES if re.search(pattern, name)), None)
+        sides = ECO_PIN_SIDES if revision == "eco" else PIN_SIDES
+        expected = next((s for pattern, s in sides if re.search(pattern, name)), None)
         if expected is None:
             wrong.append(f"{name} has no side")
         elif side != expected:
@@ -405,8 +434,9 @@ def check(settings, masters, design, strict=False):
     if wrong:
         verdict.fail("pins", f"{len(wrong)} pins misplaced: " + ", ".join(wrong[:6]))
     else:
-        verdict.note("pins", f"{len(signal_pins)} pins: mapper link north above I0 and I1, pulse-shaper link at "
-                     "the east end of the south edge, APB, clocks, resets and scan west")
+        shaper = "on the east edge" if revision == "eco" else "at the east end of the south edge"
+        verdict.note("pins", f"{len(signal_pins)} pins: mapper link north above I0 and I1, pulse-shaper link "
+                     f"{shaper}, APB, clocks, resets and scan west")
 
     # Routing layers: no signal above met4, met5 for supplies alone
     top = LAYERS.index(TOP_SIGNAL_LAYER)
@@ -437,7 +467,7 @@ def check(settings, masters, design, strict=False):
     return verdict.failures
 
 
-def run(def_path, config, strict):
+def run(def_path, config, revision):
     settings = read_settings(config)
     lefs = [settings["TECH_LEF"], settings["SC_LEF"], settings["SRAM_LEF"]]
     for path in lefs:
@@ -447,7 +477,7 @@ def run(def_path, config, strict):
     log(f"reading {def_path}")
     masters = read_lef(lefs)
     design = read_def(def_path)
-    return check(settings, masters, design, strict)
+    return check(settings, masters, design, revision)
 
 
 # Self-test on generated layouts
@@ -457,7 +487,7 @@ def synthetic(settings, masters):
     unit = 1000
     dbu = lambda value: int(round(value * unit))
     x0, y0 = 10.12, 10.88
-    x1, y1 = x0 + 11413 * 0.46, y0 + 603 * 2.72
+    x1, y1 = x0 + int(settings["CORE_SITES"]) * 0.46, y0 + int(settings["CORE_ROWS"]) * 2.72
     width, height, _ = masters[SRAM]
     halo = float(settings["MACRO_HALO"])
     gap = float(settings["MACRO_GAP"])
@@ -478,12 +508,12 @@ def synthetic(settings, masters):
         for y in (north_y, south_y):
             blockages.append({"soft": True, "partial": False,
                               "rect": (dbu(left + width + halo), dbu(y), dbu(right - halo), dbu(y + height))})
-    reserve = float(settings.get("EAST_RESERVE", "0"))
-    blockages.append({"soft": True, "partial": False, "rect": (dbu(x1 - reserve), dbu(y0), dbu(x1), dbu(y1))})
+    reserve = round(float(settings.get("EAST_RESERVE", "0")) / 0.46) * 0.46
+    blockages.append({"soft": False, "partial": False, "rect": (dbu(x1 - reserve), dbu(y0), dbu(x1), dbu(y1))})
     core_area = (x1 - x0) * (y1 - y0)
     logic = TARGET_UTIL_PCT / 100.0 * core_area - 12 * width * height
-    masters["LOGIC"] = (logic / 100.0, 100.0, "CORE")
-    components.append(("u_engine.logic", "LOGIC", (dbu(x0 + 1000), dbu(south_y + height + 200), "N", "PLACED")))
+    masters["LOGIC"] = (logic / 300.0, 300.0, "CORE")
+    components.append(("u_engine.logic", "LOGIC", (dbu(x0 + 1000), dbu(south_y + height + 120), "N", "PLACED")))
     die = (0, 0, dbu(x1 + x0), dbu(y1 + y0))
     pins = {
         "map_data[0]": {"layers": ["met2"], "place": (dbu(column_x[0] + 50), die[3]), "use": "SIGNAL"},
@@ -492,13 +522,18 @@ def synthetic(settings, masters):
         "clk": {"layers": ["met3"], "place": (0, dbu(830)), "use": "SIGNAL"},
         "VDD": {"layers": ["met5"], "place": (dbu(100), dbu(100)), "use": "POWER"},
     }
-    rows = [["ROW", "ROW_0", "unithd", str(dbu(x0)), str(dbu(y0)), "N", "DO", "11413", "BY", "1", "STEP", "460", "0"],
-            ["ROW", "ROW_602", "unithd", str(dbu(x0)), str(dbu(y1 - 2.72)), "FS", "DO", "11413", "BY", "1",
+    sites, last = settings["CORE_SITES"], int(settings["CORE_ROWS"]) - 1
+    rows = [["ROW", "ROW_0", "unithd", str(dbu(x0)), str(dbu(y0)), "N", "DO", sites, "BY", "1", "STEP", "460", "0"],
+            ["ROW", f"ROW_{last}", "unithd", str(dbu(x0)), str(dbu(y1 - 2.72)), "FS", "DO", sites, "BY", "1",
              "STEP", "460", "0"]]
     special = {"VDD": {"layers": {"met1", "met4", "met5"}, "use": "POWER"},
                "VSS": {"layers": {"met1", "met4", "met5"}, "use": "GROUND"}}
     return {"units": unit, "die": die, "rows": rows, "components": components, "pins": pins,
             "blockages": blockages, "net_layers": {"map_data[0]": {"met2", "met3"}}, "special": special}
+
+
+def dbu_of(value, unit=1000):
+    return int(round(value * unit))
 
 
 def replace_component(design, name, **change):
@@ -544,6 +579,9 @@ def self_test(config):
     def gap_open(design):
         design["blockages"] = [b for b in design["blockages"] if not b["soft"]]
 
+    def reserve_open(design):
+        design["blockages"].pop()
+
     cases = [
         ("north macro upright", flipped, {}, "orientation"),
         ("mapper pin on the west edge", pin_moved, {}, "pins"),
@@ -555,6 +593,7 @@ def self_test(config):
         ("soft blockages missing", gap_open, {}, "keepouts"),
         ("utilization far below target", sparse, {}, "utilization"),
         ("settings asking for other gaps", None, {"MACRO_GAP": "80"}, "bands"),
+        ("east reserve without blockages", reserve_open, {}, "keepouts"),
     ]
     missed = 0
     for title, mutate, changes, expected in cases:
@@ -566,6 +605,18 @@ def self_test(config):
         if expected not in failures:
             log(f"self-test FAILED: '{title}' did not fail {expected} (failed: {failures})")
             missed += 1
+
+    # The I/O ECO revision: the pulse-shaper link on the east edge passes, the base's south pins fail
+    eco = copy.deepcopy(good)
+    eco["pins"]["ps_data[0]"]["place"] = (eco["die"][2], dbu_of(800.0))
+    log("self-test: revision eco with the pulse-shaper link on the east edge")
+    if check(settings, masters, eco, "eco"):
+        log("self-test FAILED: the ECO layout does not pass")
+        missed += 1
+    log("self-test: bad input 'revision eco with the base's south pins', expecting pins to fail")
+    if "pins" not in check(settings, masters, copy.deepcopy(good), "eco"):
+        log("self-test FAILED: the base's south pins passed as the ECO revision")
+        missed += 1
 
     # A bad layout written to a file, through the DEF reader
     with tempfile.TemporaryDirectory() as folder:
@@ -579,7 +630,7 @@ def self_test(config):
     if missed:
         log(f"self-test FAILED: {missed} bad inputs passed")
         return 1
-    log(f"self-test PASSED: the good layout passes and all {len(cases) + 1} bad inputs fail")
+    log(f"self-test PASSED: the good layouts pass and all {len(cases) + 2} bad inputs fail")
     return 0
 
 
@@ -627,7 +678,8 @@ def main():
         description="Hold a placed or floorplanned DEF and the flow's settings to the floorplan targets.")
     parser.add_argument("layout", nargs="?", help="placed or floorplanned DEF")
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
-    parser.add_argument("--strict", action="store_true", help="hold utilization to the target (after RTL freeze)")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="base, or the I/O ECO revision with the pulse-shaper link on the east edge")
     parser.add_argument("--self-test", action="store_true", help="check the checks on generated bad layouts")
     args = parser.parse_args()
     os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
@@ -637,7 +689,7 @@ def main():
     if not args.layout or not os.path.isfile(args.layout):
         log(f"FAIL input: layout {args.layout} is missing")
         sys.exit(1)
-    failures = run(args.layout, args.config, args.strict)
+    failures = run(args.layout, args.config, args.revision)
     if failures:
         log(f"FAIL: {len(failures)} checks failed: {' '.join(failures)}")
         sys.exit(1)

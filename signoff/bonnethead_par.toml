@@ -17,15 +17,14 @@ vars = { TEST_PORTS = "held" }
 name = "shift"
 sdc = ["constraints/bonnethead_par.shift.sdc"]
 
-# The layout's LEF copy gives each input pin a gate area, so that antenna repair sees the nets into it
+# The layout's LEF copy gives each input pin a gate area, so that antenna repair sees the nets into it.
+# The layout's Liberty copy holds every input pin to a slew of 0.2 ns, in place of the kit's 0.04 ns
+# on the address and mask pins, which is the end of the tables and which no cell meets.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/bonnethead_par/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/bonnethead_par/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 model = ["tb/sram_model.v"]
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAMs' Liberty limits the slew on address and mask pins to 0.04 ns, the end of its tables, which no cell of the kit meets; the constraints hold these pins to the design's 0.75 ns instead"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
