@@ -6,26 +6,42 @@ SHELL = /bin/bash
 
 include tools/tools.mk
 include flow/config.mk
+include eco/config.mk
 
 OPENROAD = openroad -no_init -no_splash -exit
 PYTHON = python3
 STAMP = $(PYTHON) scripts/stamp.py
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
-# The stand-in (STANDIN=1) has the top's ports and the twelve macros only, so it stops at the floorplan
+# The stand-in (STANDIN=1) has the top's ports and the twelve macros only, so it stops at the floorplan.
+# The I/O ECO revision (REVISION=eco) starts from the base's final database.
+BASE_BUILD = build/$(DESIGN)
 ifeq ($(STANDIN),1)
 BUILD = build/standin
 LAST_STAGE = floorplan
+else ifeq ($(REVISION),eco)
+BUILD = build/$(DESIGN)_eco
+LAST_STAGE = route
 else
-BUILD = build/$(DESIGN)
+BUILD = $(BASE_BUILD)
 LAST_STAGE = place
 endif
-export NETLIST = $(BUILD)/synth/$(DESIGN).v
+# The ECO revision keeps the base's RTL, and so its synthesized netlist
+ifeq ($(REVISION),eco)
+SYNTH_DIR = $(BASE_BUILD)/synth
+else
+SYNTH_DIR = $(BUILD)/synth
+endif
+export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 LAST_DEF = $(BUILD)/$(LAST_STAGE)/$(DESIGN).def
 
 export FLOW_DIR = flow
 export VIEWS_DIR = $(BUILD)/views
+ifeq ($(REVISION),eco)
+export SDC_FILE = $(BUILD)/constraints/$(DESIGN).func.sdc
+else
 export SDC_FILE = constraints/$(DESIGN).func.sdc
+endif
 export THREADS
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
@@ -33,13 +49,13 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: all views synth units floorplan place cts route final model bench signoff-early check-floorplan test-check-floorplan \
+.PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
 
 # Run-time views
 $(BUILD)/views/inputs.sha: FORCE
-	@$(STAMP) $@ flow/views.tcl $(SRAM_LEF) $(SRAM_LIB)
+	@$(STAMP) $@ flow/views.tcl $(SRAM_LEF) $(SRAM_LIB) -- '$(SRAM_INPUT_SLEW)'
 
 $(SRAM_VIEWS): $(BUILD)/views/inputs.sha
 	tclsh flow/views.tcl
@@ -51,18 +67,18 @@ ifeq ($(STANDIN),1)
 $(NETLIST): rtl/$(DESIGN).sv scripts/standin_netlist.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/standin_netlist.py $< $@
-else
-$(BUILD)/synth/inputs.sha: $(SRAM_VIEWS) FORCE
+else ifneq ($(REVISION),eco)
+$(SYNTH_DIR)/inputs.sha: $(SRAM_VIEWS) FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) flow/config.mk $(SRAM_VIEWS) -- '$(SYNTH_VERSION)' '$(RTL_FILES)'
 
-$(NETLIST): $(BUILD)/synth/inputs.sha $(SRAM_VIEWS)
+$(NETLIST): $(SYNTH_DIR)/inputs.sha $(SRAM_VIEWS)
 	@mkdir -p $(@D)
 	RTL_FILES='$(RTL_FILES)' RESULTS_DIR=$(@D) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(@D)/synth.log
 endif
 synth: $(NETLIST)
 
 # Cells by unit, from a build that keeps the modules
-$(BUILD)/units/cells.rpt: $(BUILD)/synth/inputs.sha
+$(BUILD)/units/cells.rpt: $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(@D)
 	RTL_FILES='$(RTL_FILES)' RESULTS_DIR=$(@D) SYNTH_HIERARCHY=1 $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1
 	$(PYTHON) scripts/cell_counts.py --lef $(SC_LEF) --lef $(SRAM_LEF) $(@D)/$(DESIGN).v | tee $(@D)/units.rpt
@@ -96,14 +112,34 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	    $(PNR) -log $(@D)/cts.log flow/cts.tcl
 cts: $(BUILD)/cts/$(DESIGN).odb
 
+ifeq ($(REVISION),eco)
+# I/O ECO: the base's constraints with the new port budgets
+$(BUILD)/constraints/$(DESIGN).func.sdc: constraints/$(DESIGN).func.sdc eco/constraints.patch
+	@mkdir -p $(@D)
+	patch -s -o - $< eco/constraints.patch > $@
+
+$(BUILD)/constraints/$(DESIGN).shift.sdc: constraints/$(DESIGN).shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# I/O ECO: the script on the base's final database, in place of placement, tree and routing
+$(BUILD)/route/inputs.sha: $(BASE_BUILD)/final/$(DESIGN).odb $(SDC_FILE) $(BUILD)/constraints/$(DESIGN).shift.sdc $(SRAM_VIEWS) FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) eco/eco.tcl eco/config.mk flow/route_report.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$(BASE_BUILD)/final/$(DESIGN).odb RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
+	    $(PNR) -log $(@D)/eco.log eco/eco.tcl
+else
 # Routing: global route, repair, antennas, decap, detailed route, fill
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb $(SRAM_VIEWS) FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/route.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/route.tcl flow/route_report.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@mkdir -p $(@D)
 	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
 	    $(PNR) -log $(@D)/route.log flow/route.tcl
+endif
 route: $(BUILD)/route/$(DESIGN).odb
 
 # Final database, netlist, constraints and abstract
@@ -131,6 +167,10 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
 	test -s $@ && ! grep -q 'gds: FAIL' $(@D)/gds.log
 
 final: $(FINAL)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN).$(corner).lib)
+
+# I/O ECO revision: routed database, GDS and views, made from the base's final database
+eco: final
+	$(MAKE) REVISION=eco final
 
 # Pictures of the routed layout and of global-route congestion
 picture-route: route
@@ -163,9 +203,9 @@ ir: place
 picture: $(LAST_STAGE)
 	DEF=$(LAST_DEF) PICTURE=$(BUILD)/$(DESIGN).png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-# Own floorplan check, and its check on bad inputs
-check-floorplan: test-check-floorplan $(LAST_STAGE)
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(LAST_DEF)
+# Own floorplan check on the final layout, and its check on bad inputs
+check-floorplan: test-check-floorplan final
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --revision $(or $(REVISION),base) $(FINAL)/$(DESIGN).def
 
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --self-test
@@ -191,11 +231,29 @@ signoff-early: place
 OWN_CHECKS = model test-check-floorplan check-floorplan test-check-route check-route \
     clock-check test-clock-check equiv scan-check test-scan-check xcheck xcheck-netlist test-xcheck-netlist
 
-# Every stage from a clean build to GDS, the own checks and the whole sign-off
+# Own checks of the ECO revision: each check of the base's, run on the ECO's layout
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+ECO_OWN_CHECKS = eco-check-floorplan eco-check-route eco-clock-check eco-equiv eco-scan-check eco-xcheck-netlist \
+    test-check-frozen-grid check-frozen-grid
+
+eco-%:
+	$(MAKE) --no-print-directory REVISION=eco $*
+
+# Supply wiring and SRAM places of the ECO revision against the base's, and the check on bad inputs
+check-frozen-grid: eco
+	$(PYTHON) scripts/check_frozen_grid.py $(BASE_BUILD)/final/$(DESIGN).def build/$(DESIGN)_eco/final/$(DESIGN).def
+
+test-check-frozen-grid:
+	$(PYTHON) scripts/check_frozen_grid.py --self-test
+
+# Both revisions from a clean build to GDS, the own checks on both layouts, and the whole sign-off
+# of each. RECORD=--record writes the figures of both runs into runs/signoff.csv.
 signoff:
-	scripts/run_targets.sh own-checks final $(OWN_CHECKS); own=$$?; \
-	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
-	test $$own -eq 0 -a $$verdict -eq 0
+	scripts/run_targets.sh own-checks final eco $(OWN_CHECKS) $(ECO_OWN_CHECKS); own=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(RECORD); base=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(RECORD); eco=$$?; \
+	echo "signoff: own checks exit $$own, base exit $$base, ECO exit $$eco"; \
+	test $$own -eq 0 -a $$base -eq 0 -a $$eco -eq 0
 
 # Continuous integration: bench and mutants, the flow through detailed routing, and the own checks
 CI_TARGETS = bench mutants coverage signoff-early $(OWN_CHECKS)

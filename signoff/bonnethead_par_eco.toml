@@ -1,0 +1,90 @@
+include = "signoff/bonnethead_par_eco.limits.toml"
+name = "bonnethead_par_eco"
+design = "design.json"
+
+# The RTL is the base's, so the synthesized netlist is too
+[files]
+synth = "build/bonnethead_par/synth/bonnethead_par.v"
+def = "build/bonnethead_par_eco/final/bonnethead_par.def"
+gds = "build/bonnethead_par_eco/final/bonnethead_par.gds"
+
+# Unchanged from the base's routed database: ports, clock tree, logic, pins with their edges and
+# order, outline, and the supply straps on met5
+[frozen]
+start = "build/bonnethead_par/final/bonnethead_par.def"
+keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
+layers = ["met5"]
+except = ["ps_*"]
+reason = "the 35 pins of the pulse-shaper link (ps_*) move from the south edge to the east edge, which is the purpose of this revision"
+
+# At most 2% of the base's 114,326 standard cells (taps, fill and decap aside) added, resized or moved
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / 114326"
+max = 2.0
+
+# Functional mode: scan_en and test_mode held low by case analysis (TEST_PORTS)
+[[mode]]
+name = "func"
+sdc = ["build/bonnethead_par_eco/constraints/bonnethead_par.func.sdc"]
+vars = { TEST_PORTS = "held" }
+
+# Scan shift at 25 MHz on both clocks, scan_en and test_mode held high
+[[mode]]
+name = "shift"
+sdc = ["build/bonnethead_par_eco/constraints/bonnethead_par.shift.sdc"]
+
+# The layout's LEF copy gives each input pin a gate area, so that antenna repair sees the nets into it.
+# The layout's Liberty copy holds every input pin to a slew of 0.2 ns, in place of the kit's 0.04 ns
+# on the address and mask pins, which is the end of the tables and which no cell meets.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/bonnethead_par_eco/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/bonnethead_par_eco/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+model = ["tb/sram_model.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into eight chains after a first placement; scan_out is tied low in the RTL"
+
+# Clock-domain crossings of the register handshake, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-stage synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "held stable while the request is high, and taken in clk only after the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
+reason = "held stable while the acknowledge is high, and sampled in pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_up"]
+reason = "the core's reset state, synchronized into pclk, so that the APB slave refuses every access while rst_n is asserted"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset port, asserted asynchronously and released through its two-stage synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "APB reset port, asserted asynchronously and released through its two-stage synchronizer in pclk"
+
+# Registers that the RTL check cannot pair by name
+[[retimed]]
+registers = ["u_engine.u_addr_gen.pipe_valid*", "u_engine.u_sequencer.clipped_cycle*"]
+reason = "the RTL check finds no partner for pipe_valid[15] of the address pipeline or for the four clip-count bits, although both the RTL and the netlist hold registers of those names (the RTL reader names the first after its alias pipe[15].valid), and the registers they feed then differ from free start states; the equivalence checker proves the routed netlist equal to the RTL (make equiv)"
