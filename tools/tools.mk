@@ -11,6 +11,8 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 # Place and route, with OpenROAD's scripts
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+# Repair step of the I/O ECO, in the router's own options
+export ECO_REPAIR = tools/eco_repair.tcl
 
 # Simulation and equivalence
 SIM = poppy
