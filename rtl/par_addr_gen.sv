@@ -132,7 +132,9 @@ module par_addr_gen
     // Delay the steps
     // The sweep only writes, so it skips the delay and goes straight to the write side.
     // The load looks up its slot in the second stage and forms its enable in the third.
-    logic  pipe_valid [1:DEPTH];
+    // Keep the valid bits in a packed vector. As an unpacked array with a reset, the equivalence
+    // check's RTL reader numbers them from the last stage and pairs them with the wrong stages.
+    logic  [DEPTH:1] pipe_valid;
     step_t pipe_body [1:DEPTH];
     step_t pipe [1:DEPTH];
     step_t pipe_next [1:DEPTH];

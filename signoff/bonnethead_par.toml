@@ -66,8 +66,3 @@ modes = ["func"]
 from = ["presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "APB reset port, asserted asynchronously and released through its two-stage synchronizer in pclk"
-
-# Registers that the RTL check cannot pair by name
-[[retimed]]
-registers = ["u_engine.u_addr_gen.pipe_valid*", "u_engine.u_sequencer.clipped_cycle*"]
-reason = "the RTL check finds no partner for pipe_valid[15] of the address pipeline or for the four clip-count bits, although both the RTL and the netlist hold registers of those names (the RTL reader names the first after its alias pipe[15].valid), and the registers they feed then differ from free start states; the equivalence checker proves the routed netlist equal to the RTL (make equiv)"

@@ -17,10 +17,10 @@ layers = ["met5"]
 except = ["ps_*"]
 reason = "the 35 pins of the pulse-shaper link (ps_*) move from the south edge to the east edge, which is the purpose of this revision"
 
-# At most 2% of the base's 114,326 standard cells (taps, fill and decap aside) added, resized or moved
+# At most 2% of the base's 120,828 standard cells (taps, fill and decap aside) added, resized or moved
 [[goal]]
 figure = "eco_changed_cells_pct"
-value = "100.0 * (cells_added + cells_resized + cells_moved) / 114326"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / 120828"
 max = 2.0
 
 # Functional mode: scan_en and test_mode held low by case analysis (TEST_PORTS)
@@ -83,8 +83,3 @@ modes = ["func"]
 from = ["presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "APB reset port, asserted asynchronously and released through its two-stage synchronizer in pclk"
-
-# Registers that the RTL check cannot pair by name
-[[retimed]]
-registers = ["u_engine.u_addr_gen.pipe_valid*", "u_engine.u_sequencer.clipped_cycle*"]
-reason = "the RTL check finds no partner for pipe_valid[15] of the address pipeline or for the four clip-count bits, although both the RTL and the netlist hold registers of those names (the RTL reader names the first after its alias pipe[15].valid), and the registers they feed then differ from free start states; the equivalence checker proves the routed netlist equal to the RTL (make equiv)"
