@@ -124,12 +124,12 @@ $(BUILD)/constraints/$(DESIGN).shift.sdc: constraints/$(DESIGN).shift.sdc
 
 # I/O ECO: the script on the base's final database, in place of placement, tree and routing
 $(BUILD)/route/inputs.sha: $(BASE_BUILD)/final/$(DESIGN).odb $(SDC_FILE) $(BUILD)/constraints/$(DESIGN).shift.sdc $(SRAM_VIEWS) FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) eco/eco.tcl eco/config.mk flow/route_report.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
+	@$(STAMP) $@ $< $(FLOW_COMMON) eco/eco.tcl eco/config.mk $(ECO_REPAIR) flow/route_report.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@mkdir -p $(@D)
 	INPUT_DB=$(BASE_BUILD)/final/$(DESIGN).odb RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
-	    $(PNR) -log $(@D)/eco.log eco/eco.tcl
+	    $(PNR) -log $(@D)/route.log eco/eco.tcl
 else
 # Routing: global route, repair, antennas, decap, detailed route, fill
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb $(SRAM_VIEWS) FORCE
@@ -256,7 +256,8 @@ signoff:
 	test $$own -eq 0 -a $$base -eq 0 -a $$eco -eq 0
 
 # Continuous integration: bench and mutants, the flow through detailed routing, and the own checks
-CI_TARGETS = bench mutants coverage signoff-early $(OWN_CHECKS)
+CI_TARGETS = bench mutants coverage signoff-early $(OWN_CHECKS) \
+    eco-check-route eco-equiv test-check-frozen-grid check-frozen-grid
 
 ci:
 	scripts/run_targets.sh ci $(CI_TARGETS)
@@ -264,3 +265,4 @@ ci:
 clean:
 	rm -rf $(BUILD)
 include checks.mk
+include handoff.mk

@@ -132,3 +132,59 @@ the reference model's own checks (``make model``) or layout runs recorded in
        from the next symbol.
      - *test=registers*: a type write mid-symbol is refused and the symbol
        equals the model's.
+
+Later findings
+--------------
+
+The reports of the first whole sign-off on the base (run 04) gave four further
+findings. They are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The sign-off configuration listed the address pipeline's ``pipe_valid``
+       bits and the clip-count bits ``clipped_cycle`` as retimed, although
+       synthesis moved neither, so the RTL check proved nothing that they
+       feed. The RTL reader numbered the unpacked, reset array ``pipe_valid``
+       from its last stage, and paired its bits with the wrong stages.
+     - minor
+     - ``pipe_valid`` is a packed vector with the same range, which both
+       readings number alike, and the entry is gone. ``clipped_cycle[1]`` is
+       paired but stays undecided at the solver's limit, so it rests on the
+       check's random runs.
+     - The sign-off command's ``rtl`` check without the entry (run 07), and
+       ``make equiv``.
+   * - L2
+     - The SRAMs' Liberty tables end at 0.04 ns of input slew, and the
+       constraints held the address and mask pins only to the design's
+       0.75 ns, so setup and hold at the macros were read nearly twenty times
+       past the tables.
+     - serious
+     - Every SRAM input pin is held to 0.2 ns by the layout's Liberty copy,
+       which the sign-off command reads too; the requests are registered beside
+       each macro, so the limit costs little.
+     - The sign-off command's ``electrical`` check at the slow corner (run 07),
+       with the worst SRAM pin slew in its record.
+   * - L3
+     - The README said "passed" for the static drop and the power, without
+       their figures.
+     - minor
+     - The README's table and the run record give the drop per rail (VDD and
+       VSS, in percent and mV) and the workload power, each with its run and
+       commit.
+     - Run 07.
+   * - L4
+     - The sign-off command did not check the kit's density rules, and the
+       open list carried that as an item without a decision.
+     - minor
+     - The block carries the kit's fill cells and the flow's metal fill, but
+       it is not a filled chip: the density rules are checked on the chip
+       after its own fill, as the integration notes state.
+     - Integration notes, section Fill and density.

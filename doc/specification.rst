@@ -21,8 +21,14 @@ RTL freeze
 The RTL is frozen at the commit that declares it, after the first whole
 sign-off run (run 03) and the fixes it called for. From then on an RTL change
 needs a reason from a report, a review or a failing test, and the record of
-the run in ``runs/`` names it. The outline joins the specification's limits
-at the freeze: the proposed core is given in *Floorplan*.
+the run in ``runs/`` names it. The outline joined the specification's limits
+at the freeze, and is given in *Floorplan*.
+
+One declaration has changed since the freeze. The valid bits of the address
+pipeline (``pipe_valid`` in ``par_addr_gen``) became a packed vector with the
+same range, which changes no behaviour. As an unpacked array with a reset,
+the equivalence check's RTL reader numbered them from the last stage, so the
+check could not prove what they feed (finding L1 of the design review, run 07).
 
 Sizing
 ------
@@ -619,9 +625,10 @@ until scan is inserted.
 Floorplan
 ---------
 
-The core is about 5,250 x 1,640 um (3.2:1), with the long side east-west. Its
-final size is set at RTL freeze from the measured cell area, at 54%
-utilization of cells, taps and macros over the core.
+The core is 5,143.7 x 1,607.5 um (11,182 sites by 591 rows, 3.2:1), with the
+long side east-west, and the die adds a margin of 10.12 um east and west and
+10.88 um north and south (5,164.0 x 1,629.3 um, 8,413,400 um2). The outline was
+set at RTL freeze for 54% utilization of cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -633,39 +640,129 @@ utilization of cells, taps and macros over the core.
      - 110
      - mapper pins and port flops, intake write logic, write registers of B0 to B3
    * - north macro row, mirrored (MX)
-     - 417
+     - 416.5
      - I0, I1, B0, B1, B2, B3
    * - centre band
-     - 585
+     - 554 (549.5 as placed)
      - capture registers, crossbars, lanes, twiddle unit, carrier table, sequencer
    * - south macro row (R0)
-     - 417
+     - 416.5
      - T0, T1, B4, B5, B6, B7
    * - south channel
      - 110
      - write registers of B4 to B7, twiddle load
 
-A west zone of about 360 um holds the APB slave, the registers, the crossings,
-the resets and test control. Six macro columns follow, with 100 um gaps: I0
-over T0, I1 over T1, then B0 to B3 over B4 to B7. An east channel holds the
-output stage and the pulse-shaper pins at the east end of the south edge, with
-free rows for the port flops of the next revision's east-edge pins. The
-orientations turn every ``dout1`` edge toward the centre band.
+A west zone of 360 um holds the APB slave, the registers, the crossings, the
+resets and test control. Six macro columns follow, with 100 um gaps: I0 over
+T0, I1 over T1, then B0 to B3 over B4 to B7, in the order of the data flow.
+Read and write requests are registered beside each macro. The east channel
+holds the output stage and, in the base revision, the pulse-shaper pins at the
+east end of the south edge. The orientations turn every ``dout1`` edge toward
+the centre band.
 
-The widths add up to 360 + 6 x 683.1 + 5 x 100 = 4,959 um before the east
-channel, so the 5,250 um core leaves 291 um there. The heights add up to
-2 x 110 + 2 x 416.5 + 585 = 1,638 um. The macros take 3,414,462 um2 and the
-routed cells and taps about 1,050,000 um2 (run 02), which is 51.85% of the
-present core. A core of 11,182 sites by 591 rows (5,143.7 x 1,607.5 um, 3.2:1)
-gives 54.0%: it leaves an east channel of 185 um and a centre band of 553 um,
-and is the outline proposed for the RTL freeze.
+The widths add up to 360 + 6 x 683.1 + 5 x 100 = 4,958.6 um before the east
+channel, so the core leaves 185.1 um there. Its last 40 um (87 sites) are the
+east reserve: hard blockages fill every row of it between the taps, so that
+placement, repair and legalization leave it empty for the port flops and
+buffers of the I/O ECO, which removes them. The heights add up to
+2 x 110 + 2 x 416.5 = 1,053.1 um besides the centre band, which gets the
+remaining 554.4 um. Each macro's top edge is snapped to 0.8 um above a multiple
+of 6.9 um, which routed clean, so the channels come out at 113.4 and 111.6 um and
+the centre band at 549.5 um.
+
+The macros take 3,414,462 um2. The routed cells and taps of the frozen RTL
+take about 1,033,000 um2 (run 05), decap and fill aside, so the cells, taps
+and macros take about 4,448,000 um2, which is 53.8% of the core. The floorplan
+check holds the final layout to 54% within 0.5 points. One row of the outline
+is worth 0.09 points and closure moves the cell area by about 0.1 points from
+run to run, so the tolerance keeps the outline within a few rows of the target
+while leaving room for the repair of a later run.
 
 Signals use met1 to met4. The grid has met1 rails, met4 straps and met5 straps
 at the chip grid's pitch, which carry no signal. The macros' rings are sealed
 on met1 to met4 and are joined from met5. Static drop is at most 3% a rail,
 with 4 mW for each macro.
 
-The ``clk`` pin is on the west edge. A trunk carries the clock to the middle of
-the core (about x = 2,600 um), and a balanced tree spreads from there.
+The ``clk`` pin is on the west edge. A trunk of four inverters carries the
+clock to a tap in the middle of the core (x = 2,582 um), and a balanced tree
+spreads from there.
 Insertion delay is at most 4.5 ns and skew at most 0.6 ns, at every register
 and macro clock pin.
+
+I/O ECO
+-------
+
+The second revision of the block moves the pulse-shaper link (``ps_valid``,
+``ps_ready``, ``ps_data[31:0]``, ``ps_last``) from the south edge to the east
+edge, with budgets of 5.1 ns each way, and tightens the mapper link's budgets
+from 3.3 to 4.2 ns each way. Budgets count from the mean clock arrival at the
+registers, as in the base. The RTL, constraints and scripts of the base stay as
+they are. The ECO is a script (``eco/eco.tcl``) that reads the base's final
+database, and the new budgets are a patch of the functional constraints
+(``eco/constraints.patch``) that make applies to a copy. ``make eco`` builds the
+ECO's routed database, GDS and views.
+
+What stays
+~~~~~~~~~~
+
+The clock tree stays cell for cell, with its nets and sinks. The SRAMs, the
+power grid, the outline and every pin other than the 35 ``ps_*`` pins keep
+their shapes, edges and order. The registers keep their masters and places,
+so no clock net changes and the latency at every port is that of the base. The
+script holds every cell outside the links' paths, and it stops if a clock-tree
+cell changed.
+
+East pins
+~~~~~~~~~
+
+The 35 pins are placed on met3 at the east edge, one row (2.72 um) apart, on
+met3 tracks, and centred on the height of the output stage, which the base
+placed in the east channel at the height of the centre band (about y = 630 to
+725 um). Their order along the boundary is kept: read anticlockwise, the order
+from west to east on the south edge becomes the order from south to north on
+the east edge.
+
+Port flops
+~~~~~~~~~~
+
+No port flop is duplicated. The output flops of the link (``ps_valid``,
+``ps_last`` and ``ps_data``) sit in the east channel beside the new pins, and
+their paths to the pins meet 5.1 ns with about 0.4 ns to spare once the pins
+are there. A copy would be a new clock sink and would join a scan chain, for
+no gain. The scan chains are therefore those of the base.
+
+The pulse-shaper input ``ps_ready`` selects the next sample: it reaches the
+enables of the 33 output data flops, ``ps_valid``, the read pointer and the
+credit return through one gate of the ``pop`` term and a buffer tree. At 5.1 ns
+this cone missed by 0.15 ns at the base's pins and by 1.33 ns at the east
+pins. The ECO repairs it by sizing, buffering and cloning gates only, and
+only on the cells of the links' paths (about 400 cells, registers and clock
+cells excluded), with a margin of 0.1 ns. New and resized cells are legalized
+with every other cell locked. The east reserve is opened for them.
+
+The mapper inputs are registered in the intake before any decision, and
+``map_ready`` comes straight from a register. At 4.2 ns the base already meets
+the mapper budgets with about 1.4 ns to spare, so the mapper link needs no
+change.
+
+Cell changes
+~~~~~~~~~~~~
+
+At most 2% of the base's standard cells (taps, fill and decap aside) may be
+added, resized or moved. The expected count is a few hundred cells, all on the
+``ps_ready`` cone and the ``ps_*`` output nets, which is about 0.3%. The
+script writes its own count (``changes.rpt``), and the sign-off configuration
+of the revision bounds the sum of the sign-off command's added, resized and
+moved cells by a goal.
+
+How it is shown
+~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, with a copy of the limits in which
+only the ``map_*`` and ``ps_*`` budgets differ. Its ``[frozen]`` table starts
+from the base's final layout and keeps the ports, the clock tree, the logic,
+the pins, their order and the outline, with the 35 moved pins excepted, and
+met5. A short own check compares the supply nets' wiring and the SRAMs' places
+with the base's. Equivalence with the unchanged RTL, the testbench on the
+netlist, the scan shift through all eight chains and the four-state check run
+on the ECO's netlist as on the base's.

@@ -130,7 +130,10 @@ report_checks -through [get_ports ps_*] -path_delay max -group_path_count 5 -for
 set link_inputs [get_ports {map_valid map_data[*] map_index[*] map_last ps_ready}]
 set link_outputs [get_ports {map_ready ps_valid ps_data[*] ps_last}]
 set link_cells [dict create]
-foreach cell [concat [get_fanout -from $link_inputs -only_cells] [get_fanin -to $link_outputs -only_cells]] {
+# Set and clear arcs are not followed, which keeps the reset tree out of the outputs' cones.
+set link_cone [concat [get_fanout -from $link_inputs -only_cells -trace_arcs all] \
+    [get_fanin -to $link_outputs -only_cells -trace_arcs all]]
+foreach cell $link_cone {
     dict set link_cells [get_full_name $cell] 1
 }
 set registers [dict create]
@@ -144,14 +147,29 @@ foreach inst [$block getInsts] {
         lappend held_cells $inst
     }
 }
+
+# Hold the nets of held cells too, or slew repair buffers them
+set link_ports [lmap port [concat $link_inputs $link_outputs] { get_full_name $port }]
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set free 0
+    foreach iterm [$net getITerms] {
+        if {![[$iterm getInst] isDoNotTouch]} { set free 1; break }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in $link_ports} { set free 1 }
+    }
+    if {!$free} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 puts "eco: [dict size $link_cells] cells on the links' paths may change, [llength $held_cells] others are held"
 
 # Repair the ports' paths by sizing, buffering and cloning only, leaving logic and registers
-set_opt_config -keep_logic 1
+# The repair's commands and options are the router's own, and stand in a hook.
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -skip_remap -copy_registers off -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -skip_last_gasp -hold_margin $::env(ECO_HOLD_MARGIN)
+source $::env(ECO_REPAIR)
 
 # Legalise the new and resized cells around the base's cells, which stay where they are
 set locked {}

@@ -93,8 +93,9 @@ export CTS_MACRO_BUFFER = sky130_fd_sc_hd__clkbuf_4
 # Global routing: capacity cut on met1 and met2
 # The router closes met3 and met4 without a reserve, and larger cuts left overflow in the centre band.
 export GRT_LAYER_ADJUSTMENTS = met1 0.1 met2 0.05 met3 0 met4 0
-# Setup kept in hand on global routes: extraction with the slow corner's wires took about 0.2 ns more
-export ROUTE_SETUP_SLACK_MARGIN = 0.2
+# Setup kept in hand on global routes: at the 54% outline, extraction with the slow corner's wires
+# took up to 0.37 ns more than the global routes on the lanes' multipliers
+export ROUTE_SETUP_SLACK_MARGIN = 0.4
 
 # Antenna diodes, and the margin kept below the ratios
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
