@@ -172,6 +172,18 @@ final: $(FINAL)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN
 eco: final
 	$(MAKE) REVISION=eco final
 
+# Picture of the ECO revision's routed layout
+picture-eco: eco
+	DEF=build/$(DESIGN)_eco/route/$(DESIGN).def PICTURE=build/$(DESIGN)_eco/$(DESIGN).route.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl
+
+# Small pictures for the documents: both revisions routed, and the base's congestion map
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 $(OPENROAD) flow/picture.tcl
+doc-pictures: final eco
+	DEF=$(BASE_BUILD)/route/$(DESIGN).def PICTURE=doc/images/routed.png $(PICTURE_RUN)
+	DEF=$(BASE_BUILD)/cts/$(DESIGN).def PICTURE=doc/images/congestion.png CONGESTION=1 $(PICTURE_RUN)
+	DEF=build/$(DESIGN)_eco/route/$(DESIGN).def PICTURE=doc/images/eco_routed.png $(PICTURE_RUN)
+
 # Pictures of the routed layout and of global-route congestion
 picture-route: route
 	DEF=$(BUILD)/route/$(DESIGN).def PICTURE=$(BUILD)/$(DESIGN).route.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

@@ -19,5 +19,7 @@ if {[info exists ::env(CONGESTION)]} {
 }
 
 # Leave out the supply nets, which hide the placement
-save_image -resolution 1.5 {*}$options $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 1.5}]
+if {[info exists ::env(PICTURE_AREA)]} { lappend options -area $::env(PICTURE_AREA) }
+save_image -resolution $resolution {*}$options $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE)"

@@ -59,3 +59,33 @@ decided something has a record beside this table.
      - 0
      - 948,675
      - ``03_first_signoff.rst`` (fixes)
+   * - 05
+     - 72f5967
+     - final at the 54% outline, route margin 0.2 ns
+     - -0.02 (router), +0.276 (sign-off)
+     - -0.03 (router)
+     - +0.10 (router), +0.089 (sign-off)
+     - 0
+     - 0
+     - 955,028
+     - ``05_outline54.rst``
+   * - 05
+     - fea4c4d
+     - final at the 54% outline, route margin 0.4 ns
+     - +0.31 (router)
+     - 0
+     - +0.11 (router)
+     - 0
+     - 0
+     - 977,511
+     - ``05_outline54.rst``
+   * - 06
+     - 72f5967, fea4c4d
+     - ECO runs 1 to 5 on the base's final database
+     - -0.55 to +0.31 (router)
+     - -3.83 to 0
+     - +0.10 to +0.11 (router)
+     - 0
+     - 0
+     - 978,071 (run 5)
+     - ``06_eco.rst``
