@@ -170,8 +170,8 @@ findings. They are kept in the same form.
      - Every SRAM input pin is held to 0.2 ns by the layout's Liberty copy,
        which the sign-off command reads too; the requests are registered beside
        each macro, so the limit costs little.
-     - The sign-off command's ``electrical`` check at the slow corner (run 07),
-       with the worst SRAM pin slew in its record.
+     - The sign-off command's ``electrical`` check at the slow corner (run 07).
+       The worst SRAM input slew of the final layout is 0.142 ns.
    * - L3
      - The README said "passed" for the static drop and the power, without
        their figures.

@@ -2,92 +2,214 @@ Integration notes
 =================
 
 Bonnethead-PAR is delivered as a hard block for the digital front end of the
-exciter, between the subcarrier mapper to the north and the pulse-shaping
-upconverter to the south. This note gives what you need to place it, connect
-it and time it at the chip level. Ports and registers are specified in the
-*Bonnethead-PAR interface* document.
+exciter, in two revisions. The base revision sits between the subcarrier
+mapper to the north and the pulse-shaping upconverter to the south. The I/O
+ECO revision is the same design with the pulse-shaper link moved to the east
+edge, for the stepping that places the pulse shaper at the block's east end.
+This note gives what you need to place the block, connect it and time it at
+the chip level. Ports and registers are specified in the *Bonnethead-PAR
+interface* document. Every figure below comes from the release run (run 07)
+at commit ``fea4c4d`` unless another run is named.
 
-Hand-off views
---------------
+Views
+-----
 
-``make final`` writes every view under ``build/bonnethead_par/final/``:
+``make handoff`` writes the views of both revisions under
+``build/handoff/base/`` and ``build/handoff/eco/``, with a ``manifest.txt``
+that lists each view and its source.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - use it for
    * - layout
-     - ``bonnethead_par.gds``, ``bonnethead_par.def``
+     - ``bonnethead_par.gds``
+     - the chip's GDS merge, DRC and LVS
    * - abstract
      - ``bonnethead_par.lef``
-   * - timing, by corner
-     - ``bonnethead_par.ss.lib``, ``bonnethead_par.tt.lib``, ``bonnethead_par.ff.lib``
-   * - netlist
-     - ``bonnethead_par.v``
-   * - parasitics, by corner
-     - ``bonnethead_par.ss.spef``, ``bonnethead_par.tt.spef``, ``bonnethead_par.ff.spef``
+     - floorplanning and routing of the chip: signal pins on met2 and met3,
+       supply pins on met5, obstructions on every layer up to met5
+   * - timing models
+     - ``bonnethead_par__ss_100C_1v60.lib``, ``__tt_025C_1v80.lib``, ``__ff_n40C_1v95.lib``
+     - the chip's timing with the block as one cell, each written in a
+       session with its corner alone loaded
+   * - netlists
+     - ``bonnethead_par.v`` (no supply pins, no physical cells),
+       ``bonnethead_par.pg.v`` (supply pins, every instance)
+     - flat timing and simulation, and the chip's LVS
+   * - parasitics
+     - ``bonnethead_par__CORNER.spef``
+     - flat timing of the chip with the block's netlist
    * - constraints
-     - ``bonnethead_par.sdc`` (as the layout was timed) and ``bonnethead_par.views.sdc`` (for the timing views)
+     - ``bonnethead_par__CORNER.func.sdc``, ``bonnethead_par__CORNER.shift.sdc``
+     - the block's own budgets in another team's flow
 
-Each timing view is written in a session with one corner loaded, from
-constraints without the driving cells of the ports, so that the fast view
-carries fast clock-to-output delays.
+The block's own constraints count the port budgets from the mean clock
+arrival at its registers, by a procedure of the sign-off command. The
+hand-off SDC carries that arrival as numbers instead, one file per mode and
+corner, and states beside them the insertion delay that the budgets assume.
+Each file is read back in a plain timing session before it is kept.
 
-Placement and pins
-------------------
+Pins
+----
 
-The die is 5,270.2 x 1,661.9 um (core 5,250 x 1,640 um) with its long side
-east-west. The pins lie on met2 (north and south edges) and met3 (west
-edge). The positions are those of run 02:
+The die is 5,164.0 x 1,629.3 um, with the long side east-west, and the core
+is 5,143.7 x 1,607.5 um. North and south pins are on met2 and west and east
+pins on met3, all on their layers' tracks. Coordinates are the pin centres.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
-   * - north, above the intake macros (x from 1,065 to 1,141 um)
-     - mapper link
-   * - south, at the east end (x from 4,850 to 4,882 um)
-     - pulse-shaper link
+     - base revision
+     - ECO revision
+   * - north
+     - mapper link (45 pins)
+     - x from 1,090.4 to 1,175.1 um, above the intake macros
+     - unchanged
+   * - south
+     - pulse-shaper link (35 pins)
+     - x from 4,744.7 to 4,776.0 um, at the east end
+     - none
+   * - east
+     - pulse-shaper link (35 pins)
+     - none
+     - y from 621.2 to 713.7 um, 2.72 um apart
    * - west
-     - ``clk`` (mid-height), ``pclk``, resets, APB, scan and test
+     - ``clk`` (y = 824.5 um), ``pclk``, ``rst_n``, ``presetn``, APB (81
+       pins), scan (17 pins) and ``test_mode``
+     - y from 553.9 to 1,077.5 um
+     - unchanged
 
-The next revision moves the pulse-shaper link to the east edge. The east
-channel keeps free rows for the port flip-flops that the move needs, so you
-can leave room on that side for the neighbour's wires.
+The pulse-shaper pins lie in the order of their names read as text
+(``ps_data[0]``, ``ps_data[10]`` to ``ps_data[19]``, ``ps_data[1]``, and so
+on, then ``ps_last``, ``ps_ready``, ``ps_valid``): from west to east in the
+base, and from south to north in the ECO, which keeps their order along the
+boundary. The DEF and LEF of each revision give every pin's shape.
 
-Clocks and timing
------------------
+Clocks and port budgets
+-----------------------
 
-``clk`` enters at the west edge and reaches every register and SRAM clock pin
-after 3.3 ns at the slow corner (1.2 ns at the fast corner). The port budgets
-(3.3 ns for the mapper link, 3.7 ns for the pulse-shaper link, 9 ns for APB)
-count from the mean clock arrival at the block's registers, so the neighbours
-must see the same insertion delay. ``pclk`` is asynchronous to ``clk`` and
-needs no balancing against it.
+``clk`` enters at the west edge, runs on a trunk to the middle of the core
+and reaches every register and SRAM clock pin through a balanced tree.
+``pclk`` is asynchronous to ``clk`` and needs no balancing against it. The
+ECO revision has the base's clock tree, cell for cell. Its mean arrival at ss
+is 0.25 ps later (4.0621 against 4.0618 ns), from the rerouted signal wires
+beside the tree, and its skew at ss is 0.371 ns.
 
-Every link port is registered inside the block, next to its pin. The only
-logic between a pin and a flip-flop is one gate in front of ``map_ready``'s
-flip-flop.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean insertion
+     - ``clk`` skew
+     - ``pclk`` mean insertion
+   * - ss_100C_1v60
+     - 4.06 ns
+     - 0.38 ns
+     - 0.77 ns
+   * - tt_025C_1v80
+     - 2.29 ns
+     - 0.18 ns
+     - 0.45 ns
+   * - ff_n40C_1v95
+     - 1.52 ns
+     - 0.10 ns
+     - 0.31 ns
+
+The insertion is the mean arrival at the block's registers, from the sign-off
+command, and the skew is the spread of arrivals at every register and SRAM
+clock pin (``make clock-check``). The latest arrival at ss is 4.48 ns, at an
+SRAM's clock pin. The budgets count from the mean arrival, so the neighbours
+must see the same insertion delay as the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - base revision, each way
+     - ECO revision, each way
+   * - mapper (``map_*``)
+     - 3.3 ns
+     - 4.2 ns
+   * - pulse shaper (``ps_*``)
+     - 3.7 ns, south edge
+     - 5.1 ns, east edge
+   * - APB (against ``pclk``)
+     - 9.0 ns
+     - 9.0 ns
+   * - resets, scan and test pins
+     - 4.6 ns
+     - 4.6 ns
+
+The link outputs come straight from registers. The mapper inputs are
+registered in the intake, and ``ps_ready`` reaches the enables of the output
+stage through one gate and a buffer tree. In the ECO revision that tree was
+repaired for the 5.1 ns budget at the east pins.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, brought out as met5
-straps 3.2 um wide on a 54.4 um pitch. met5 carries no signal. The chip grid
-must land on these straps; the block's met4 straps (1.6 um on a 54.28 um
-pitch) and met1 rails hang from them. The twelve SRAMs draw about 4 mW each.
-The specification's limit on static drop is 3% a rail for the block and the
-chip together; the share used by the block is given in the README.
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the met5
+straps of its grid, 3.2 um wide on a 54.4 um pitch, which carry no signal.
+The chip grid must land on these straps. The block's met4 straps (1.6 um on a
+54.28 um pitch) and met1 rails hang from them, and the SRAM rings are joined
+from met5. The ECO revision has the base's grid, strap for strap.
 
-Reset and start-up
-------------------
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - ECO revision
+   * - power in the workload (testbench), tt_025C_1v80
+     - 304.3 mW (SRAMs 119.4 mW)
+     - 304.3 mW (SRAMs 119.4 mW)
+   * - current per rail
+     - 169 mA at 1.8 V
+     - 169 mA at 1.8 V
+   * - static drop, VDD
+     - 0.80 mV (0.045%)
+     - 0.80 mV (0.045%)
+   * - static drop, VSS
+     - 1.21 mV (0.067%)
+     - 1.21 mV (0.067%)
+
+The drop is the block's own, fed over all its met5 pin shapes as ideal
+sources. The specification's limit of 3% a rail holds for the block and the
+chip grid together. Each SRAM is counted at 4 mW.
+
+Fill and density
+----------------
+
+The block's rows are filled with the kit's decap and fill cells, and the
+flow adds metal fill on met1 to met5 to the platform's fill rules. The block
+is not a filled chip: the kit's density rules are checked on the chip after
+its own fill, and the block's DRC run does not check them.
+
+Reset and test
+--------------
 
 Hold each reset for at least 160 ns. After ``rst_n`` is released, a zeroing
 sweep of 520 cycles clears the working banks. Software then loads the twiddle
 table and the carrier types and sets ``CTRL.RUN``, as the interface document
 describes.
+
+For scan, hold ``rst_n`` and ``presetn`` high and set ``test_mode`` and
+``scan_en`` to 1. Eight chains shift at up to 25 MHz: chains 0 to 6 on
+``clk`` and chain 7 on ``pclk``, from ``scan_in[k]`` to ``scan_out[k]``. In
+``test_mode`` the reset synchronizers are bypassed and every SRAM is
+deselected.
+
+Estimates
+---------
+
+The SRAMs have a typical-corner Liberty only. Their paths are timed with that
+view at every corner, with an extra 10% derate, so slack on paths into and out
+of the SRAMs, the SRAM share of power and the static drop are estimates.
 
 Open with the neighbours
 ------------------------

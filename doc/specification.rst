@@ -753,7 +753,8 @@ added, resized or moved. The expected count is a few hundred cells, all on the
 ``ps_ready`` cone and the ``ps_*`` output nets, which is about 0.3%. The
 script writes its own count (``changes.rpt``), and the sign-off configuration
 of the revision bounds the sum of the sign-off command's added, resized and
-moved cells by a goal.
+moved cells by a goal. In the release run (run 07) the command counted 91 added, 82
+resized, 68 moved and 43 removed cells of the base's 120,828, which is 0.20%.
 
 How it is shown
 ~~~~~~~~~~~~~~~

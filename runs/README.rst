@@ -89,3 +89,13 @@ decided something has a record beside this table.
      - 0
      - 978,071 (run 5)
      - ``06_eco.rst``
+   * - 07
+     - fea4c4d
+     - release 1.0: make signoff from a clean checkout, SIGNOFF PASS on both revisions
+     - +0.574 (base), +0.573 (ECO)
+     - 0
+     - +0.104 (ff, both)
+     - 0
+     - 0
+     - 977,511 (base), 978,071 (ECO)
+     - ``07_release.rst``
