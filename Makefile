@@ -260,10 +260,15 @@ test-check-frozen-grid:
 
 # Both revisions from a clean build to GDS, the own checks on both layouts, and the whole sign-off
 # of each. RECORD=--record writes the figures of both runs into runs/signoff.csv.
+# make signoff runs alone and gives each sign-off run every core. The two runs go one after the
+# other: side by side they needed more than the machine's 48 GB, and the base's run was stopped
+# for memory (run 08).
+SIGNOFF_CORES ?= $(shell nproc)
+
 signoff:
 	scripts/run_targets.sh own-checks final eco $(OWN_CHECKS) $(ECO_OWN_CHECKS); own=$$?; \
-	signoff run $(SIGNOFF_CONFIG) $(RECORD); base=$$?; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(RECORD); eco=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(RECORD); base=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(RECORD); eco=$$?; \
 	echo "signoff: own checks exit $$own, base exit $$base, ECO exit $$eco"; \
 	test $$own -eq 0 -a $$base -eq 0 -a $$eco -eq 0
 

@@ -185,8 +185,9 @@ chip grid together. Each SRAM is counted at 4 mW.
 Fill and density
 ----------------
 
-The block's rows are filled with the kit's decap and fill cells, and the
-flow adds metal fill on met1 to met5 to the platform's fill rules. The block
+The block holds 5.3 nF of the kit's decap cells where its static drop is
+highest, outside the east channel, and its other free sites hold plain fill
+cells. The flow adds metal fill on met1 to met5 to the platform's fill rules. The block
 is not a filled chip: the kit's density rules are checked on the chip after
 its own fill, and the block's DRC run does not check them.
 

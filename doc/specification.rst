@@ -683,6 +683,19 @@ at the chip grid's pitch, which carry no signal. The macros' rings are sealed
 on met1 to met4 and are joined from met5. Static drop is at most 3% a rail,
 with 4 mW for each macro.
 
+The logic switches about 0.53 nF in a cycle of the workload (184.9 mW of the
+304.3 mW at tt_025C_1v80 with the SRAMs aside, over the square of 1.8 V and
+107.163 MHz). Decap cells of ten times that, 5.3 nF, are placed where the
+static drop is highest, so that one cycle's charge would pull a rail down by
+less than 10% even if neither the grid nor the idle logic supplied any of it.
+They stay out of the east channel, east of the last macro column, whose free
+sites the I/O ECO needs for its buffers. Every other free site takes a plain
+fill cell, which carries the rails and the wells. Release 1.0 put a decap cell
+into every free site (295,000 cells, about 12 nF). Their shapes made the two
+local-interconnect rules that take most of the kit's DRC deck's time (li.3 and
+li.5) run two and four times as long as with plain fill, with no limit that
+asked for that much decoupling.
+
 The ``clk`` pin is on the west edge. A trunk of four inverters carries the
 clock to a tap in the middle of the core (x = 2,582 um), and a balanced tree
 spreads from there.

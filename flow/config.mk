@@ -102,17 +102,20 @@ export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
 
 # Decoupling before detailed routing, in pF: each cell's gate capacitance from its drawn gates
-export DECAP_TARGET_CAP = 200
+# The logic switches about 0.53 nF a cycle in the workload, and the block holds ten times that
+# where the static drop is highest (specification, Floorplan).
+export DECAP_TARGET_CAP = 5300
 export DECAP_CELLS = sky130_fd_sc_hd__decap_12 0.056 sky130_fd_sc_hd__decap_8 0.0345 \
     sky130_fd_sc_hd__decap_6 0.0235 sky130_fd_sc_hd__decap_4 0.0125 sky130_fd_sc_hd__decap_3 0.007
 
 # Detailed routing
 export DROUTE_END_ITER = 64
 
-# Fill: decap and filler cells in the rows, metal by the platform's rules
-export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 \
-    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+# Fill: plain filler cells in the rows, metal by the platform's rules
+# Decap cells in every free site (290,000 of them at 1.0) made the DRC deck's two slowest rules,
+# li.3 and li.5, take two and four times as long as plain fill does.
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 \
+    sky130_fd_sc_hd__fill_1
 export FILL_RULES = $(PLATFORM_DIR)/fill.json
 
 # Extraction rules from the kit, by corner

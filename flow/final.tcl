@@ -25,6 +25,7 @@ if {[info exists ::env(FINAL_CORNER)]} {
 
     # Write the netlist without the cells that have no logic
     set physical_only [list $::env(TAP_CELL_NAME) {*}$::env(FILL_CELLS)]
+    foreach {decap cap} $::env(DECAP_CELLS) { lappend physical_only $decap }
     write_verilog -remove_cells $physical_only $results/$design.v
 
     # Write the constraints as applied, and the abstract

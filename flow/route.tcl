@@ -44,14 +44,26 @@ check_placement -verbose
 set_power_activity -input -activity 0.1
 set_power_activity -global -activity 0.1
 analyze_power_grid -net VDD
+
+# Keep decap out of the east channel, east of the last macro column
+# The I/O ECO rebuilds the output link there and needs the free sites for its buffers and moves.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set channel_x0 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set channel_x0 [expr {max($channel_x0, [[$inst getBBox] xMax])}]
+    }
+}
+set channel [odb::dbBlockage_create $block $channel_x0 [$core yMin] [$core xMax] [$core yMax]]
 insert_decap -target_cap $::env(DECAP_TARGET_CAP) -cells $::env(DECAP_CELLS)
+odb::dbBlockage_destroy $channel
 global_connect
 
 # Route in detail
 detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
 
 # Put plain fill cells into the tie cells' padding, where a decap cell would break npc.2
-set block [ord::get_db_block]
 set tie_fill [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
 set tie_fill_count 0
 set row_spans [dict create]

@@ -99,3 +99,13 @@ decided something has a record beside this table.
      - 0
      - 977,511 (base), 978,071 (ECO)
      - ``07_release.rst``
+   * - 08
+     - a2353b6 and trials
+     - DRC time: fill in place of decap, ECO on the new base, both sign-offs side by side (out of memory)
+     - +0.574 (base), +0.290 (ECO, sign-off slack only)
+     - 0
+     - +0.104 (ff, both)
+     - 0
+     - not run to the end
+     - 977,511 (base)
+     - ``08_drc_time.rst``

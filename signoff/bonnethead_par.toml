@@ -1,6 +1,11 @@
 include = "signoff/bonnethead_par.limits.toml"
 design = "design.json"
 
+# The kit's DRC deck ran 99 minutes (5,952 s) on the 1.0 layout in a repeat on a slower machine of
+# this kind, past the 90-minute time-out, and 62 minutes in run 07. One and a half times every
+# time-out gives it 135 minutes.
+patience = 1.5
+
 [files]
 synth = "build/bonnethead_par/synth/bonnethead_par.v"
 def = "build/bonnethead_par/final/bonnethead_par.def"

@@ -2,6 +2,11 @@ include = "signoff/bonnethead_par_eco.limits.toml"
 name = "bonnethead_par_eco"
 design = "design.json"
 
+# The kit's DRC deck ran 99 minutes (5,952 s) on the 1.0 layout in a repeat on a slower machine of
+# this kind, past the 90-minute time-out, and 62 minutes in run 07. One and a half times every
+# time-out gives it 135 minutes.
+patience = 1.5
+
 # The RTL is the base's, so the synthesized netlist is too
 [files]
 synth = "build/bonnethead_par/synth/bonnethead_par.v"
