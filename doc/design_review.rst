@@ -188,3 +188,107 @@ findings. They are kept in the same form.
        it is not a filled chip: the density rules are checked on the chip
        after its own fill, as the integration notes state.
      - Integration notes, section Fill and density.
+
+Power plan review
+-----------------
+
+The power plan of release 1.1 (specification, section Power) was reviewed in
+the same way, from the requirements and the plan alone. Its findings follow.
+The runs named are the trial layouts of run 10, checked with the sign-off
+command's ``slack`` and ``power`` checks alone; the whole sign-off of 1.1 has
+not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan said that every enable comes from flip-flops beside its gate.
+       The presence bits' enables come from the intake's registers and the
+       sequencer's release, and the output buffer's from the output stage,
+       possibly far from the gated bits. An enable registered beside the gate
+       would open it one cycle late, and the first word after an idle stretch
+       would never set its presence bit.
+     - medium
+     - Each enable is high in the same cycle as its writes, from the
+       registers that the writes come from, and its timing is the gate's
+       setup check. The duplicate lookup is not part of the enable.
+     - The sign-off command's ``slack`` check at every corner on the layout
+       of run 10c, which times each gate's enable (worst setup of the block
+       +0.244 ns at ss). The testbench's window and stress tests, and the
+       intake's assertion that no bit changes while its gate is closed.
+   * - P2
+     - The AND of the operand isolation lengthens the path from the
+       butterfly register to the squares' register, the deepest logic, while
+       the repair gives up its 0.4 ns margin.
+     - medium
+     - The path must keep positive setup slack at ss in sign-off; its slack
+       is reported with the 1.1 run.
+     - The ``slack`` check on the layout of run 10c: every endpoint at ss,
+       the squares' registers included, has at least +0.244 ns.
+   * - P3
+     - The 100 ps insertion margin needs the SRAM clock pins about 78 ps
+       earlier, which nothing in the plan supplied, and a gated group far
+       east could arrive later than its neighbours.
+     - medium
+     - Insertion and skew of every pin, gated groups included, are measured
+       at each corner. Driving the SRAM pins' buffers from one level up made
+       them far later and was dropped; with the gates in, the tree as at 1.0
+       no longer has the SRAM pins last.
+     - ``make clock-check`` on run 10c: latest pin 4.328 ns at ss (172 ps
+       inside the limit), skew 0.562 ns.
+   * - P4
+     - The plan claimed 33 mW against the 30.5 mW needed, 95% of the upper
+       bounds from the groups' duty cycles, with nothing deducted for the
+       flip-flops, gates and AND gates that it adds.
+     - medium
+     - The estimate is a range, 28 to 32 mW, with the overheads deducted,
+       and the repair change is counted on for the margin. A routed run with
+       the gating alone is measured first.
+     - The sign-off ``power`` check: 273.7 mW with the gating alone (run
+       10a), 269.0 mW with the margin cut to 0.3 ns (run 10c).
+   * - P5
+     - It was not shown that the measured power counts the slower gated clock
+       nets at all.
+     - question
+     - It does: the workload runs on the routed netlist with the gates, and at
+       1.0 the 512 carrier-type flip-flops behind their 16 gates draw
+       0.001 mW, against about 5.7 uW for each ungated one.
+     - The power breakdown of run 07.
+   * - P6
+     - A per-layer calibration of the estimates shifts every path alike, and
+       a placed or globally routed run cannot show what it still misses
+       against extraction.
+     - medium
+     - The estimates were compared with sign-off's timing per endpoint on the
+       routed 1.0 layout; calibration did not narrow the spread, so the
+       estimates stay and the margin covers their optimistic tail (0.3 ns).
+     - The per-endpoint comparison (run 10) and the ``slack`` check on run
+       10c.
+   * - P7
+     - Removing repair cells lowers the cell area, and 54% within 0.5 points
+       leaves about 24,000 um2.
+     - medium
+     - The recovered area stays inside the tolerance, or the outline is
+       derived again at 3.2:1 for 54%.
+     - ``make check-floorplan`` on run 10c: 53.85%.
+   * - P8
+     - One flip-flop set by reset clears at the first edge after release, not
+       after four, so the flush after reset was not shown.
+     - minor
+     - The gate is open while ``rst_n`` is asserted, and a 160 ns reset gives
+       17 clock edges for the four that the flush needs.
+     - The testbench's reset tests and the four-state check, with the lanes'
+       assertion that the scale is unity and the clip flag low outside the
+       window.
+   * - P9
+     - The plan counted 928 gated front flip-flops and 24% of all gated,
+       leaving out the flags and the carrier-type table.
+     - minor
+     - 960 front flip-flops, 3,024 of about 10,400 gated.
+     - The synthesis report by unit.

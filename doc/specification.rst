@@ -622,6 +622,174 @@ wrapper, with their test enable on ``scan_en``. In ``test_mode`` the reset
 synchronizers are bypassed and every macro is deselected. ``scan_out`` is low
 until scan is inserted.
 
+Power
+-----
+
+Release 1.0 draws 304.3 mW at tt_025C_1v80 in the testbench's sustained
+workload, with each SRAM counted at its typical Liberty plus the 4 mW that the
+specification assumes. Release 1.1 draws at most 273.8 mW in the same
+workload, counted the same way, with the same function, ports, throughput and
+targets. ``scripts/power_breakdown.py`` splits the sign-off command's
+per-instance report by kind and by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group at 1.0
+     - cells
+     - mW
+   * - SRAMs, Liberty part (plus 48 mW assumed)
+     - 12
+     - 71.4
+   * - flip-flops
+     - 10,359
+     - 58.6
+   * - timing-repair buffers
+     - 19,416
+     - 42.1
+   * - other synthesized logic
+     - 53,530
+     - 33.1
+   * - clock tree
+     - 1,064
+     - 27.2
+   * - logic rebuilt by the timing repair
+     - 34,824
+     - 20.9
+   * - slew, capacitance and fanout repair
+     - 1,270
+     - 2.8
+
+The eight clip front ends (squarers, power sum, normalizer, log table, ratio,
+gain table and scale) take 26.2 mW. Their result is used only in the clip
+pass, one pass in twelve, yet the butterfly outputs at their inputs change on
+every cycle. The 1,024 intake presence bits take 5.2 mW and the 528 output
+buffer flip-flops 2.3 mW, although they are written on about 0.2% and 2% of
+the cycles. The gated clock nets count in the measured power: at 1.0 the 512
+carrier-type flip-flops behind their 16 gates draw 0.001 mW in the workload.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every gate is a ``sky130_fd_sc_hd__sdlclkp`` behind the clock-gate wrapper,
+with its test enable on ``scan_en``. Each enable is high in the same cycle as
+the writes that it lets through, and its timing is the gate's setup check,
+which sign-off times at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - flip-flops
+     - enable
+   * - clip front end, stages 1 to 4
+     - 8, one a lane
+     - 960 (120 a lane)
+     - the lane's clip window
+   * - intake presence bits
+     - 2, one a half
+     - 1,024
+     - ``keep && fill_half == h`` or ``half_release[h] && closed[h]``, or
+       reset
+   * - output buffer
+     - 1
+     - 528
+     - ``arrive_valid``
+
+With the 16 gates of the carrier-type table, 3,024 of about 10,400
+flip-flops are gated. The four-cycle delay of the sample beside the front end
+stays ungated, since the multiplier takes it on every pass.
+
+**Clip window.** The address generator sends the clip flag of its stage 7,
+one cycle ahead of ``lane_clip``. Each lane registers it into ``clip_now``,
+which then equals ``lane_clip``, and delays that through four more flip-flops.
+All five have a reset. The gate opens when any of the five is high, so the
+front's stages are clocked from the first clip sample until four cycles after
+the last. In those four cycles the front's compare flag is low, so the lane
+leaves the window with its clip flag low and its scale at unity (65,536). The
+two lanes without a twiddle (output 0 of each butterfly) multiply by the scale
+on every pass, so that matters.
+
+**Reset.** While ``rst_n`` is asserted the gate is held open, and the clip
+flag is low, so the four stages flush to a low flag and unity scale. A reset
+of 160 ns gives 17 clock edges for the four that this needs. A reset in the
+middle of a clip pass therefore also leaves the lanes ready for the next
+symbol, whose first passes may be non-clip passes or, at ``ITER`` 0, all of
+them.
+
+**Presence bits and output buffer.** The bits and the buffer entries keep
+their own set, clear and write logic. The gates only stop their clock on the
+cycles in which none of them can change. Their enables come from registers of
+the intake and of the output stage, and from the sequencer's registered
+release. The presence gates are also open while ``rst_n`` is asserted, as the
+carrier-type gates are.
+
+**Checks.** Assertions in the RTL fail a simulation when a lane's clip window
+is out of step with ``lane_clip``, when a lane's front is not flushed outside
+its window, when a presence bit would change behind a closed gate, or when the
+output buffer is written behind one. Each was seen to fail on a broken
+enable.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+Each squarer takes its input ANDed with ``clip_now``, so that outside the clip
+window the squarers, the power sum and the normalizer see zeros. The AND adds
+one gate to the path from the butterfly register to the squares' register,
+which must keep positive setup slack at ss in sign-off.
+
+Timing repair
+~~~~~~~~~~~~~
+
+At 1.0 the repair kept 0.4 ns of setup in hand on global routes, because the
+flow's own extraction at ss read up to 0.37 ns worse than the global routes'
+estimates on a few lane-multiplier endpoints. Sign-off reads the same layout
+0.17 to 0.19 ns better than the flow's extraction, and against sign-off the
+estimates are 0.1 ns pessimistic on average and at most 0.24 ns optimistic
+(on SRAM read paths), over every endpoint of the 1.0 layout. Calibrating the
+layers' values did not narrow that spread, so the estimates stay as they are
+and the margin is cut to 0.3 ns, which covers their optimistic tail and keeps
+the flow's own routed report positive. The recovered area must keep the
+outline's 54% within 0.5 points, or else the outline is derived again at 3.2:1.
+
+Clock tree
+~~~~~~~~~~
+
+Each SRAM clock pin is driven by a buffer of its own, which the tree builder
+balances as it balances a register's clock pin. At 1.0 that put the macro pins
+last (4.478 ns at ss, 22 ps inside the 4.5 ns limit). Driving those buffers
+from the net above their leaf buffers made the macro pins far later, since the
+upper nets reach far, and was dropped. With the gates in, the tree built as at
+1.0 puts the latest pin at 4.328 ns at ss, a register's, with 0.562 ns of skew
+(run 10).
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - mW
+   * - clip front gating and isolation (at most 24.2 from a 7.8% duty)
+     - 20 to 23
+   * - presence bits
+     - 4.5 to 5
+   * - output buffer
+     - 2
+   * - tree buffers behind the gates
+     - 2 to 3
+   * - less repair with the smaller margin
+     - not estimated
+   * - window flip-flops, gates and AND gates added
+     - -0.5 to -1
+
+Gating and isolation give 28 to 32 mW, or 272 to 276 mW, which is not enough
+margin on its own, so release 1.1 counts on the repair change as well. Run 10
+measured 273.7 mW with the gating alone and 269.0 mW with the margin cut to
+0.3 ns.
+
 Floorplan
 ---------
 
