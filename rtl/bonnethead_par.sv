@@ -153,6 +153,7 @@ module bonnethead_par #(
     par_intake u_intake (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .test_mode    (test_mode),
         .map_valid    (map_valid),
         .map_ready    (map_ready),
@@ -180,6 +181,7 @@ module bonnethead_par #(
     ) u_engine (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .test_mode        (test_mode),
         .run              (run),
         .iter             (iter),

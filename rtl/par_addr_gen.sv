@@ -36,6 +36,7 @@ module par_addr_gen
     // Butterflies and lanes
     output logic                   bfly_dir,
     output logic                   lane_clip,
+    output logic                   clip_ahead,
 
     // Twiddle request, TW_LATENCY cycles ahead of the lanes' twiddle input
     output logic                   tw_req,
@@ -258,6 +259,7 @@ module par_addr_gen
     // Butterflies, lanes and drain samples
     assign bfly_dir = pipe[6].dir;
     assign lane_clip = pipe[8].valid && pipe[8].clip;
+    assign clip_ahead = pipe[7].valid && pipe[7].clip;
     assign out_valid = pipe[6].valid && pipe[6].kind == STEP_DRAIN;
     assign out_last = pipe[6].last;
     assign clip_valid = pipe[15].valid && pipe[15].kind == STEP_PASS && pipe[15].clip;

@@ -15,6 +15,8 @@ module par_clip_front (
     import par_datapath_pkg::LOG_TABLE;
     import par_datapath_pkg::EXP_TABLE;
 
+    logic signed [17:0] operand_i;
+    logic signed [17:0] operand_q;
     logic signed [35:0] product_i;
     logic signed [35:0] product_q;
     logic        [34:0] square_i;
@@ -32,10 +34,12 @@ module par_clip_front (
     logic               below;
     logic        [15:0] gain;
 
-    // Square both components
+    // Square both components, isolated outside a clip pass
     always_comb begin
-        product_i = y_i * y_i;
-        product_q = y_q * y_q;
+        operand_i = y_i & {18{clip_pass}};
+        operand_q = y_q & {18{clip_pass}};
+        product_i = operand_i * operand_i;
+        product_q = operand_q * operand_q;
     end
 
     always_ff @(posedge clk) begin

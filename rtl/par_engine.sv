@@ -7,6 +7,7 @@ module par_engine
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              test_mode,
 
     // Settings
@@ -124,6 +125,7 @@ module par_engine
     logic [PPC-1:0][2:0]    rd_sel;
     logic                   bfly_dir;
     logic                   lane_clip;
+    logic                   clip_ahead;
     logic                   tw_req;
     logic                   tw_dir;
     logic                   tw_pass0;
@@ -164,6 +166,7 @@ module par_engine
         .rd_sel       (rd_sel),
         .bfly_dir     (bfly_dir),
         .lane_clip    (lane_clip),
+        .clip_ahead   (clip_ahead),
         .tw_req       (tw_req),
         .tw_dir       (tw_dir),
         .tw_pass0     (tw_pass0),
@@ -302,9 +305,12 @@ module par_engine
                 .TWIDDLED (m != 0)
             ) u_lane (
                 .clk        (clk),
+                .rst_n      (rst_n),
+                .scan_en    (scan_en),
                 .y_i        (y_i[m]),
                 .y_q        (y_q[m]),
                 .clip_pass  (lane_clip),
+                .clip_ahead (clip_ahead),
                 .thresh_on  (thresh_on),
                 .thresh4_sq (thresh4_sq),
                 .lg_thresh2 (lg_thresh2),
@@ -355,6 +361,7 @@ module par_engine
     par_output u_output (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .in_valid      (out_valid),
         .in_data       (lane_in[0]),
         .in_last       (out_last),

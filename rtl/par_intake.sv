@@ -3,6 +3,7 @@
 module par_intake (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              test_mode,
 
     // Mapper link
@@ -139,16 +140,47 @@ module par_intake (
 
     // Set presence bits, and clear them on release
     // A duplicate sets a bit that is already set, so the set does not wait for the lookup.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            present <= '0;
-        end else begin
-            for (int h = 0; h < 2; h++) begin
-                if (half_release[h] && closed[h]) begin
-                    present[h] <= '0;
-                end else if (keep && fill_half == 1'(h)) begin
-                    present[h][slot] <= 1'b1;
-                end
+    // Each half is clocked only in the cycles in which one of its bits can change.
+    for (genvar h = 0; h < 2; h++) begin : g_present
+        logic [511:0] bits;
+        logic [511:0] bits_next;
+        logic         gate_on;
+        logic         half_clk;
+
+        always_comb begin
+            bits_next = bits;
+            if (half_release[h] && closed[h]) begin
+                bits_next = '0;
+            end else if (keep && fill_half == 1'(h)) begin
+                bits_next[slot] = 1'b1;
+            end
+        end
+
+        // Open the gate while reset is held, so that a simulation starting in reset applies it
+        assign gate_on = (keep && fill_half == 1'(h)) || (half_release[h] && closed[h]) || !rst_n;
+
+        par_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (gate_on),
+            .scan_en (scan_en),
+            .gclk    (half_clk)
+        );
+
+        always_ff @(posedge half_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                bits <= '0;
+            end else begin
+                bits <= bits_next;
+            end
+        end
+
+        assign present[h] = bits;
+
+        // Check that no bit would change behind the closed gate
+        always_ff @(posedge clk) begin
+            if (!gate_on) begin
+                assert (bits_next == bits)
+                else $error("presence bits of half %0d change behind a closed gate", h);
             end
         end
     end

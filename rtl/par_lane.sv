@@ -4,9 +4,12 @@ module par_lane #(
     parameter bit TWIDDLED = 1'b1
 ) (
     input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
     input  logic signed [17:0] y_i,
     input  logic signed [17:0] y_q,
     input  logic               clip_pass,
+    input  logic               clip_ahead,
     input  logic               thresh_on,
     input  logic        [34:0] thresh4_sq,
     input  logic        [12:0] lg_thresh2,
@@ -38,11 +41,49 @@ module par_lane #(
         end
     end
 
+    // Track the clip window
+    // The front is clocked from the first clip sample until its stages have flushed to a low flag.
+    logic                  clip_now;
+    logic [FRONT_CYCLES:1] clip_after;
+    logic                  in_reset;
+    logic                  window_open;
+    logic                  front_gate_on;
+    logic                  front_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clip_now <= 1'b0;
+            clip_after <= '0;
+        end else begin
+            clip_now <= clip_ahead;
+            clip_after <= {clip_after[FRONT_CYCLES-1:1], clip_now};
+        end
+    end
+
+    // Open the gate through reset too, since the front has no reset and must flush to unity scale
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_reset <= 1'b1;
+        end else begin
+            in_reset <= 1'b0;
+        end
+    end
+
+    assign window_open = clip_now || clip_after != '0;
+    assign front_gate_on = window_open || in_reset;
+
+    par_clock_gate u_front_gate (
+        .clk     (clk),
+        .enable  (front_gate_on),
+        .scan_en (scan_en),
+        .gclk    (front_clk)
+    );
+
     par_clip_front u_front (
-        .clk        (clk),
+        .clk        (front_clk),
         .y_i        (y_i),
         .y_q        (y_q),
-        .clip_pass  (clip_pass),
+        .clip_pass  (clip_now),
         .thresh_on  (thresh_on),
         .thresh4_sq (thresh4_sq),
         .lg_thresh2 (lg_thresh2),
@@ -85,5 +126,17 @@ module par_lane #(
     end
 
     assign clipped = clipped_delay[MULTIPLY_CYCLES - 1];
+
+    // Check the window and the flushed front
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (clip_now == clip_pass)
+            else $error("clip window out of step with the clip pass");
+        end
+        if (rst_n && !window_open) begin
+            assert (!front_clipped && scale == 17'd65536)
+            else $error("clip front not flushed outside the clip window");
+        end
+    end
 
 endmodule

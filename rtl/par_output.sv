@@ -7,6 +7,7 @@ module par_output
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Samples from the drain
     input  logic        in_valid,
@@ -50,11 +51,23 @@ module par_output
     logic [PW:0] read_ptr;
     logic        filled;
     logic        pop;
+    logic        buffer_gate_on;
+    logic        buffer_clk;
 
     assign filled = (write_ptr != read_ptr);
     assign pop = filled && (!ps_valid || ps_ready);
 
-    always_ff @(posedge clk) begin
+    // Clock the entries only when a sample arrives
+    assign buffer_gate_on = arrive_valid;
+
+    par_clock_gate u_buffer_gate (
+        .clk     (clk),
+        .enable  (buffer_gate_on),
+        .scan_en (scan_en),
+        .gclk    (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
         if (arrive_valid) begin
             buffer[write_ptr[PW-1:0]] <= {arrive_last, arrive_data};
         end
@@ -104,6 +117,14 @@ module par_output
         if (arrive_valid && !pop) begin
             assert (write_ptr != {~read_ptr[PW], read_ptr[PW-1:0]})
             else $error("output buffer overflow");
+        end
+    end
+
+    // Check that no entry is written behind the closed gate
+    always_ff @(posedge clk) begin
+        if (rst_n && !buffer_gate_on) begin
+            assert (!arrive_valid)
+            else $error("output buffer written behind a closed gate");
         end
     end
 
