@@ -46,6 +46,11 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $clock_tree] clock-tree cells held"
 
+# Fix the tree's cells in place too, since the repair's own legalisation shifts cells beside new ones
+dict for {name base} $clock_tree {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
 # Take out the row fill and the metal fill, which the rerouted nets need room in
 set fillers 0
 foreach inst [$block getInsts] {
@@ -242,6 +247,7 @@ check_placement -verbose
 
 # Release the held cells and nets, so that the database reads like the base's
 foreach inst $held_cells { $inst setDoNotTouch 0 }
+dict for {name base} $clock_tree { [$block findInst $name] setPlacementStatus PLACED }
 foreach net $held_nets { $net setDoNotTouch 0 }
 save_stage
 

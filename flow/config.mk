@@ -93,9 +93,12 @@ export CTS_MACRO_BUFFER = sky130_fd_sc_hd__clkbuf_4
 # Global routing: capacity cut on met1 and met2
 # The router closes met3 and met4 without a reserve, and larger cuts left overflow in the centre band.
 export GRT_LAYER_ADJUSTMENTS = met1 0.1 met2 0.05 met3 0 met4 0
-# Setup kept in hand on global routes: at the 54% outline, extraction with the slow corner's wires
-# took up to 0.37 ns more than the global routes on the lanes' multipliers
-export ROUTE_SETUP_SLACK_MARGIN = 0.4
+
+# Setup kept in hand on global routes, for the estimates' optimism against sign-off's extraction
+# Against sign-off, the estimates are 0.1 ns pessimistic on average and at most 0.24 ns optimistic
+# (SRAM read paths). The flow's own extraction reads 0.17 ns worse than sign-off, and 0.3 keeps its
+# routed report positive as well (run 10).
+export ROUTE_SETUP_SLACK_MARGIN = 0.3
 
 # Antenna diodes, and the margin kept below the ratios
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2

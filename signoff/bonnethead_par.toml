@@ -11,6 +11,11 @@ synth = "build/bonnethead_par/synth/bonnethead_par.v"
 def = "build/bonnethead_par/final/bonnethead_par.def"
 gds = "build/bonnethead_par/final/bonnethead_par.gds"
 
+# Workload power at tt_025C_1v80, SRAMs counted as at 1.0: 10% below the 304.3 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 273.8
+
 # Functional mode: scan_en and test_mode held low by case analysis (TEST_PORTS)
 [[mode]]
 name = "func"

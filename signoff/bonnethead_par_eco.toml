@@ -22,11 +22,17 @@ layers = ["met5"]
 except = ["ps_*"]
 reason = "the 35 pins of the pulse-shaper link (ps_*) move from the south edge to the east edge, which is the purpose of this revision"
 
-# At most 2% of the base's 120,828 standard cells (taps, fill and decap aside) added, resized or moved
+# At most 2% of the base's standard cells (taps, fill and decap aside) added, resized or moved
+# The base's count is the ECO's placed cells less those added plus those removed.
 [[goal]]
 figure = "eco_changed_cells_pct"
-value = "100.0 * (cells_added + cells_resized + cells_moved) / 120828"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 2.0
+
+# Workload power at tt_025C_1v80, SRAMs counted as at 1.0: 10% below the 304.3 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 273.8
 
 # Functional mode: scan_en and test_mode held low by case analysis (TEST_PORTS)
 [[mode]]
