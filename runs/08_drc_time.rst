@@ -127,5 +127,7 @@ Not measured here
 -----------------
 
 The full deck on the final 1.0.1 layout and the durations of the slow checks
-are measured in the release run (run 09). No run measured the deck on the
-slower machine after the fix.
+are measured in the release run (run 09): on the whole layout the change of
+fill saved 16% of the deck's time, far less than the window above suggested,
+since li.3 is spent mostly on the rails that the logic cells and the fill
+share. No run measured the deck on the slower machine after the fix.

@@ -109,3 +109,23 @@ decided something has a record beside this table.
      - not run to the end
      - 977,511 (base)
      - ``08_drc_time.rst``
+   * - 09
+     - 98691e7
+     - release 1.0.1: make signoff from a clean checkout, SIGNOFF PASS on both revisions, 129 min
+     - +0.574 (base), +0.290 (ECO)
+     - 0
+     - +0.104 (ff, both)
+     - 0
+     - 0
+     - 977,469 (base), 978,053 (ECO)
+     - ``09_release_101.rst``
+   * - 10
+     - d30576c to 859dae3
+     - 1.1 trials: gated RTL to GDS, sign-off slack and power only (269.0 mW in 10c)
+     - +0.519 (10a), +0.269 (10b), +0.244 (10c)
+     - 0
+     - +0.082 to +0.096 (ff)
+     - 0
+     - not run
+     - not measured
+     - ``10_power.rst``
