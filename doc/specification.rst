@@ -859,10 +859,11 @@ less than 10% even if neither the grid nor the idle logic supplied any of it.
 They stay out of the east channel, east of the last macro column, whose free
 sites the I/O ECO needs for its buffers. Every other free site takes a plain
 fill cell, which carries the rails and the wells. Release 1.0 put a decap cell
-into every free site (295,000 cells, about 12 nF). Their shapes made the two
-local-interconnect rules that take most of the kit's DRC deck's time (li.3 and
-li.5) run two and four times as long as with plain fill, with no limit that
-asked for that much decoupling.
+into every free site (295,000 cells, about 12 nF), with no limit that asked
+for that much decoupling. Their shapes made the two local-interconnect rules
+that take most of the kit's DRC deck's time (li.3 and li.5) run two and four
+times as long as with plain fill in a window of the layout; over the whole
+layout, the change took the deck's time down by 16%.
 
 The ``clk`` pin is on the west edge. A trunk of four inverters carries the
 clock to a tap in the middle of the core (x = 2,582 um), and a balanced tree

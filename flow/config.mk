@@ -116,7 +116,7 @@ export DROUTE_END_ITER = 64
 
 # Fill: plain filler cells in the rows, metal by the platform's rules
 # Decap cells in every free site (290,000 of them at 1.0) made the DRC deck's two slowest rules,
-# li.3 and li.5, take two and four times as long as plain fill does.
+# li.3 and li.5, take two and four times as long as plain fill in a window of the layout.
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 \
     sky130_fd_sc_hd__fill_1
 export FILL_RULES = $(PLATFORM_DIR)/fill.json
