@@ -104,26 +104,28 @@ beside the tree, and its skew at ss is 0.371 ns.
    :header-rows: 1
 
    * - corner
-     - ``clk`` mean insertion
-     - ``clk`` skew
-     - ``pclk`` mean insertion
+     - ``clk`` at the port registers, 1.0.1
+     - ``clk`` at the port registers, 1.1 content
+     - ``clk`` latest pin and skew, 1.1 content
    * - ss_100C_1v60
      - 4.06 ns
-     - 0.38 ns
-     - 0.77 ns
+     - 3.92 ns
+     - 4.33 and 0.56 ns
    * - tt_025C_1v80
      - 2.29 ns
-     - 0.18 ns
-     - 0.45 ns
+     - 2.21 ns
+     - 2.35 and 0.27 ns
    * - ff_n40C_1v95
      - 1.52 ns
-     - 0.10 ns
-     - 0.31 ns
+     - 1.47 ns
+     - 1.55 and 0.18 ns
 
-The insertion is the mean arrival at the block's registers, from the sign-off
-command, and the skew is the spread of arrivals at every register and SRAM
-clock pin (``make clock-check``). The latest arrival at ss is 4.48 ns, at an
-SRAM's clock pin. The budgets count from the mean arrival, so the neighbours
+The insertion that the neighbours must match is the mean arrival at the
+port registers, from the sign-off command. The latest pin and the skew cover
+every register and SRAM clock pin (``make clock-check``). In 1.0.1 the latest
+arrival at ss is 4.48 ns, at an SRAM's clock pin, with 0.38 ns of skew; with
+the clock gates of the 1.1 content it is 4.33 ns, at a register. ``pclk``
+arrives at 0.48 ns at ss. The budgets count from the mean arrival, so the neighbours
 must see the same insertion delay as the block.
 
 .. list-table::
@@ -163,20 +165,23 @@ from met5. The ECO revision has the base's grid, strap for strap.
    :header-rows: 1
 
    * - figure
-     - base revision
-     - ECO revision
+     - release 1.0.1, base and ECO
+     - 1.1 content, base (run 11)
    * - power in the workload (testbench), tt_025C_1v80
      - 304.3 mW (SRAMs 119.4 mW)
-     - 304.3 mW (SRAMs 119.4 mW)
+     - 269.0 mW (SRAMs 119.4 mW)
    * - current per rail
      - 169 mA at 1.8 V
-     - 169 mA at 1.8 V
+     - 149 mA at 1.8 V
    * - static drop, VDD
      - 0.80 mV (0.045%)
      - 0.80 mV (0.045%)
    * - static drop, VSS
      - 1.21 mV (0.067%)
      - 1.21 mV (0.067%)
+
+The drop sits at the SRAMs, whose 4 mW each is unchanged, so the power
+recovery in the logic leaves it where it was.
 
 The drop is the block's own, fed over all its met5 pin shapes as ideal
 sources. The specification's limit of 3% a rail holds for the block and the

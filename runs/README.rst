@@ -129,3 +129,13 @@ decided something has a record beside this table.
      - not run
      - not measured
      - ``10_power.rst``
+   * - 11
+     - 859dae3
+     - 1.1 content: make signoff from a clean checkout, base SIGNOFF PASS at 269.0 mW, ECO FAIL (slew, 4.7 ps)
+     - +0.244 (base), +0.244 (ECO)
+     - 0
+     - +0.096 (ff, both)
+     - 0
+     - 0
+     - 959,882 (base), 960,610 (ECO)
+     - ``11_power_signoff.rst``
