@@ -241,7 +241,8 @@ signoff-early: place
 
 # The project's own checks, beside the sign-off command
 OWN_CHECKS = model test-check-floorplan check-floorplan test-check-route check-route \
-    clock-check test-clock-check equiv scan-check test-scan-check xcheck xcheck-netlist test-xcheck-netlist
+    clock-check test-clock-check equiv scan-check test-scan-check xcheck xcheck-netlist test-xcheck-netlist \
+    gating-check test-gating-check
 
 # Own checks of the ECO revision: each check of the base's, run on the ECO's layout
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml

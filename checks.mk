@@ -39,4 +39,26 @@ xcheck-netlist: $(CHECK_NETLIST)
 test-xcheck-netlist: $(CHECK_NETLIST)
 	scripts/xcheck_netlist --unreset ps_valid $(CHECK_NETLIST) $(CHECKS_DIR)/xcheck_unreset
 
+# Clock gate of a clip lane on the RTL, and its check on each planted fault
+GATING_DIR = build/checks/gating
+GATING_FAULTS = lane_window_stuck lane_in_reset_stuck
+
+.PHONY: gating-check test-gating-check
+
+gating-check:
+	scripts/gating_check.sh $(GATING_DIR)/rtl
+
+test-gating-check:
+	@for fault in $(GATING_FAULTS); do \
+	    echo "test-gating-check: $$fault, expected to fail"; \
+	    if scripts/gating_check.sh $(GATING_DIR)/$$fault --patch tests/faults/$$fault.patch; then \
+	        echo "test-gating-check: FAIL: $$fault went unseen"; exit 1; \
+	    fi; \
+	    for twiddled in 1 0; do \
+	        grep -qE '^GATING FAIL: .* [1-9][0-9]* pulses outside the window' $(GATING_DIR)/$$fault/twiddled_$$twiddled.log || \
+	            { echo "test-gating-check: FAIL: $$fault, TWIDDLED $$twiddled did not fail on a pulse outside the window"; exit 1; }; \
+	    done; \
+	done
+	@echo "test-gating-check: PASS"
+
 include tools/checks.mk

@@ -711,8 +711,9 @@ leaves the window with its clip flag low and its scale at unity (65,536). The
 two lanes without a twiddle (output 0 of each butterfly) multiply by the scale
 on every pass, so that matters.
 
-**Reset.** While ``rst_n`` is asserted the gate is held open, and the clip
-flag is low, so the four stages flush to a low flag and unity scale. A reset
+**Reset.** While ``rst_n`` is asserted the gate is held open (and for the
+first edge after its release, since the reset flag is a register), and the
+clip flag is low, so the four stages flush to a low flag and unity scale. A reset
 of 160 ns gives 17 clock edges for the four that this needs. A reset in the
 middle of a clip pass therefore also leaves the lanes ready for the next
 symbol, whose first passes may be non-clip passes or, at ``ITER`` 0, all of
@@ -730,6 +731,17 @@ is out of step with ``lane_clip``, when a lane's front is not flushed outside
 its window, when a presence bit would change behind a closed gate, or when the
 output buffer is written behind one. Each was seen to fail on a broken
 enable.
+
+A gate that never closes changes no output, only power, so the testbench
+cannot see it and the mutation draw leaves such faults alive.
+``make gating-check`` drives one lane of each kind through clip passes of 1
+to 48 samples, gaps, scan stretches and resets in mid-pass, and counts the
+front's gated clock edges against its own model of the window: a pass of N
+samples gets N + 4 edges, a reset of H cycles H + 1, and no edge falls
+outside them. It also compares every sample outside the window with a
+reference multiply at unity scale. ``make test-gating-check`` plants a window
+stage stuck at 1 and a reset flag stuck at 1, and sign-off's ``faults`` check
+plants the same two patches, and each must fail.
 
 Operand isolation
 ~~~~~~~~~~~~~~~~~

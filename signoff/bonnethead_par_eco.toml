@@ -94,3 +94,17 @@ modes = ["func"]
 from = ["presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "APB reset port, asserted asynchronously and released through its two-stage synchronizer in pclk"
+
+# Faults that the mutation draw leaves alive: a lane's clock gate that never closes changes no
+# output, only power, so the lane's own gating check must see each
+[[fault]]
+name = "lane_window_stuck"
+patch = "tests/faults/lane_window_stuck.patch"
+command = "make gating-check"
+says = "pulses outside the window"
+
+[[fault]]
+name = "lane_in_reset_stuck"
+patch = "tests/faults/lane_in_reset_stuck.patch"
+command = "make gating-check"
+says = "pulses outside the window"
