@@ -195,8 +195,8 @@ Power plan review
 The power plan of release 1.1 (specification, section Power) was reviewed in
 the same way, from the requirements and the plan alone. Its findings follow.
 The runs named are the trial layouts of run 10, checked with the sign-off
-command's ``slack`` and ``power`` checks alone; the whole sign-off of 1.1 has
-not run yet.
+command's ``slack`` and ``power`` checks alone. The whole sign-off of 1.1
+(runs 12 and 13) gave the same figures on the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,11 @@ not run yet.
      - minor
      - 960 front flip-flops, 3,024 of about 10,400 gated.
      - The synthesis report by unit.
+
+One more case came from the sign-off command's mutation draw of the 1.1 RTL
+(runs 11 and 12), not from the review. A lane whose window stage or reset
+flag is stuck at 1 keeps its front's gate open, which changes no output and
+only costs power, so neither the testbench nor the command's proof caught it.
+``make gating-check`` counts each lane kind's gated clock edges against its
+own model of the window, and ``make test-gating-check`` and the command's
+``faults`` check plant both faults, each of which fails it.

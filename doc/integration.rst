@@ -8,8 +8,10 @@ ECO revision is the same design with the pulse-shaper link moved to the east
 edge, for the stepping that places the pulse shaper at the block's east end.
 This note gives what you need to place the block, connect it and time it at
 the chip level. Ports and registers are specified in the *Bonnethead-PAR
-interface* document. Every figure below comes from the release run (run 07)
-at commit ``fea4c4d`` unless another run is named.
+interface* document. Every figure below comes from the sign-off of release
+1.1 (run 12, on the content of commit ``f5f2b21``) unless another release or
+run is named. Releases 1.0 (commit ``fea4c4d``) and 1.0.1 (commit ``98691e7``)
+have the same ports, pins, grid and budgets.
 
 Views
 -----
@@ -56,7 +58,9 @@ Pins
 ----
 
 The die is 5,164.0 x 1,629.3 um, with the long side east-west, and the core
-is 5,143.7 x 1,607.5 um. North and south pins are on met2 and west and east
+is 5,143.7 x 1,607.5 um. Release 1.1 keeps the outline of 1.0 (its
+utilization is 53.85% against 54.06%, inside the 0.5-point tolerance), so the
+chip's slot is unchanged. North and south pins are on met2 and west and east
 pins on met3, all on their layers' tracks. Coordinates are the pin centres.
 
 .. list-table::
@@ -97,16 +101,16 @@ Clocks and port budgets
 and reaches every register and SRAM clock pin through a balanced tree.
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. The
 ECO revision has the base's clock tree, cell for cell. Its mean arrival at ss
-is 0.25 ps later (4.0621 against 4.0618 ns), from the rerouted signal wires
-beside the tree, and its skew at ss is 0.371 ns.
+is 0.2 ps later (3.9231 against 3.9229 ns), from the rerouted signal wires
+beside the tree, and its skew at ss is 0.560 ns against the base's 0.562 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - ``clk`` at the port registers, 1.0.1
-     - ``clk`` at the port registers, 1.1 content
-     - ``clk`` latest pin and skew, 1.1 content
+     - ``clk`` at the port registers, 1.1
+     - ``clk`` latest pin and skew, 1.1
    * - ss_100C_1v60
      - 4.06 ns
      - 3.92 ns
@@ -122,9 +126,11 @@ beside the tree, and its skew at ss is 0.371 ns.
 
 The insertion that the neighbours must match is the mean arrival at the
 port registers, from the sign-off command. The latest pin and the skew cover
-every register and SRAM clock pin (``make clock-check``). In 1.0.1 the latest
-arrival at ss is 4.48 ns, at an SRAM's clock pin, with 0.38 ns of skew; with
-the clock gates of the 1.1 content it is 4.33 ns, at a register. ``pclk``
+every register and SRAM clock pin (``make clock-check``), and the ECO's are
+within 1 ps of the base's. In 1.0.1 the latest arrival at ss is 4.48 ns, at
+an SRAM's clock pin, with 0.38 ns of skew. In 1.1, with 27 clock gates, it is
+4.33 ns, at a register, 172 ps inside the 4.5 ns limit, and the skew is 38 ps
+inside its 0.6 ns limit. ``pclk``
 arrives at 0.48 ns at ss. The budgets count from the mean arrival, so the neighbours
 must see the same insertion delay as the block.
 
@@ -166,7 +172,7 @@ from met5. The ECO revision has the base's grid, strap for strap.
 
    * - figure
      - release 1.0.1, base and ECO
-     - 1.1 content, base (run 11)
+     - release 1.1, base and ECO (run 12)
    * - power in the workload (testbench), tt_025C_1v80
      - 304.3 mW (SRAMs 119.4 mW)
      - 269.0 mW (SRAMs 119.4 mW)

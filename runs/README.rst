@@ -139,3 +139,23 @@ decided something has a record beside this table.
      - 0
      - 959,882 (base), 960,610 (ECO)
      - ``11_power_signoff.rst``
+   * - 12
+     - f5f2b21
+     - release 1.1: make signoff from a clean checkout, SIGNOFF PASS on both revisions at 269.0 mW, 105 min
+     - +0.244 (base), +0.244 (ECO)
+     - 0
+     - +0.096 (ff, both)
+     - 0
+     - 0
+     - 959,882 (base), 960,499 (ECO)
+     - ``12_release_11.rst``
+   * - 13
+     - 7a76474
+     - release 1.1: sign-off with --release on both revisions, on run 12's layouts, SIGNOFF PASS on both
+     - +0.244 (base), +0.244 (ECO)
+     - 0
+     - +0.096 (ff, both)
+     - 0
+     - 0
+     - run 12's layouts
+     - ``12_release_11.rst``
