@@ -186,7 +186,13 @@ Clock
 
 The latest pin at ss is a register's (``u_engine.u_twiddle.fold_i``), 172 ps
 inside the 4.5 ns limit (22 ps at 1.0). The skew at ss, between the intake
-SRAM's clock pin and that register, is 38 ps inside its limit.
+SRAM's clock pin and that register, is 38 ps inside its limit. The check
+reads the flow's parasitics and takes the latest pin's late arrival and the
+earliest pin's early arrival, each with the 5% OCV derate, so it is a bound.
+The sign-off command's own figure for the registers' clock pins, without
+derates, spreads from 3.713 to 4.106 ns at ss (``clock_skew_ns`` 0.393 ns);
+it judges only the port registers' skew against the budgets (0.117 ns at ss,
+at most 0.5).
 
 Timing and layout
 -----------------
