@@ -883,6 +883,204 @@ spreads from there.
 Insertion delay is at most 4.5 ns and skew at most 0.6 ns, at every register
 and macro clock pin.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers of both revisions hold spare cells, so that a
+later change of function can be made in the metal layers alone (met1 to met4
+and their vias; met5 is the chip's). A metal-only change can use only the
+cells that the base layers already hold, so the kinds, the count and the
+places are set here.
+
+Kinds and mix
+~~~~~~~~~~~~~
+
+Every cluster holds the same 27 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - a cluster
+     - all 34
+     - what a late fix uses it for
+   * - flip-flop with asynchronous reset
+     - ``dfrtp_1``
+     - 2
+     - 68
+     - a register bit: a status flag, a setting bit, a count's enable stage
+   * - two-input NAND
+     - ``nand2_1``
+     - 3
+     - 102
+     - an enable, a set or clear term, a decode
+   * - two-input NOR
+     - ``nor2_1``
+     - 3
+     - 102
+     - the same in the other polarity
+   * - AND-OR (inverted)
+     - ``a21oi_1``
+     - 2
+     - 68
+     - a flag's next state (set, or hold and not clear), a read-back bit
+   * - OR-AND (inverted)
+     - ``o21ai_1``
+     - 2
+     - 68
+     - the same in the other polarity, a gated condition
+   * - two-input multiplexer
+     - ``mux2_1``
+     - 2
+     - 68
+     - a selected source, a hold loop, a read-back select
+   * - XOR
+     - ``xor2_1``
+     - 2
+     - 68
+     - a compare bit, an inverted condition under control
+   * - inverter, two drives
+     - ``inv_1``, ``inv_4``
+     - 2 + 1
+     - 102
+     - a polarity, a load that a weak gate can't drive
+   * - buffer, two drives
+     - ``buf_1``, ``buf_4``
+     - 2 + 1
+     - 102
+     - a delay on a short path, a repeater on a long metal route
+   * - tie
+     - ``conb_1``
+     - 1
+     - 34
+     - its low output ties the cluster's spare inputs; a patch takes a 0 or a 1 from it
+   * - antenna diode
+     - ``diode_2``
+     - 4
+     - 136
+     - antenna repair of rerouted nets, since a metal-only change can add no cell
+
+The mix follows the fixes that a block like this one meets late. A register
+bit in the register file, with its set, clear and read-back, takes a
+flip-flop, an AND-OR or OR-AND for the next state, and a gate or a
+multiplexer into the read-back path. A counter's enable or a compare in the
+engine's control takes a NAND or NOR, an XOR and perhaps a multiplexer. An
+inverted or gated condition in a lane, the intake or the output stage takes an
+inverter and a NAND or NOR. One cluster holds two fixes of the first kind, or
+three or four of the others. The flip-flops are of the kind that synthesis
+gives the RTL's registers with an asynchronous reset (``dfrtp``, before the
+scan swap); they are no scan flip-flops, so a register built from one is off
+the scan chains, and the change that uses it lists the loss of coverage.
+
+The 34 clusters hold 918 cells: 748 gates and flip-flops, 34 ties and 136
+diodes. That is 1.09% of the 84,473 synthesized cells, and 6,460 um2 of cell
+area, or 0.08 points of utilization, so the outline stays as set (Floorplan).
+
+Where they go
+~~~~~~~~~~~~~
+
+Fourteen sites are set by the plan: one in the west zone (APB slave, crossings,
+resets, test control), one at the register file, one at the output stage, one
+at the east end of the centre band beside the pins of the I/O revision, and
+five along each macro channel, 1,100 to 1,300 um apart. Those at x = 1,130 um
+in the north channel and x = 4,700 um in the south channel sit at the
+intake's and the output stage's pins. The channels hold the write registers of
+the banks, the intake's write logic and the twiddle load, about 2,000 cells in
+all, which would otherwise be over 1 mm from a cluster. The other 20 sites
+follow the logic: they are the centres of a k-means clustering (Manhattan
+distance) of the logic cells of the release 1.1 base layout, which puts them
+through the lanes, the crossbars, the twiddle unit and the sequencer, each
+serving 2,650 to 8,600 cells of the centre band. ``scripts/spare_sites.py``
+draws all 34 from that layout and writes them into the layout settings.
+
+No site lies east of the last macro column: the east channel stays free for
+the I/O revision, as the Floorplan section sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - sites (x, y in um of the die)
+     - serve
+   * - 0 to 3
+     - (300, 700), (760, 650), (3,880, 720), (4,650, 700)
+     - west zone, register file, output stage, east end of the centre band
+   * - 4 to 8
+     - (450, 1,560), (1,130, 1,560), (2,400, 1,560), (3,600, 1,560), (4,600, 1,560)
+     - north channel, intake pins at 1,130
+   * - 9 to 13
+     - (450, 60), (1,150, 60), (2,400, 60), (3,600, 60), (4,700, 60)
+     - south channel, output pins at 4,700
+   * - 14 to 23
+     - (750, 900), (930, 990), (950, 760), (1,320, 950), (1,350, 670),
+       (1,550, 700), (1,740, 920), (1,850, 620), (1,980, 790), (2,030, 1,010)
+     - centre band: sequencer, carrier table, intake reads, twiddle unit, lanes
+   * - 24 to 33
+     - (2,270, 650), (2,350, 870), (2,520, 640), (2,690, 910), (2,920, 670),
+       (2,990, 970), (3,250, 900), (3,300, 650), (3,580, 960), (3,640, 670)
+     - centre band: lanes, crossbars, address generation, bank requests
+
+The reach of a cluster is the Manhattan distance from a logic cell to the
+nearest cluster's spares. Every logic cell is within 800 um of a cluster, and
+95% of them within 300 um; since every cluster holds every kind, this holds
+for each kind. A spare lies within 60 um of its site. At 800 um a metal route
+adds about 160 fF and, from a ``nand2_1`` at ss, about 1 ns, which the control
+paths that late fixes touch can carry.
+
+How they sit
+~~~~~~~~~~~~
+
+- The placement step inserts them (``flow/spares.tcl``) after the
+  timing-driven global placement, before the first repair and legalization.
+  The scan chains are stitched before that, so no spare is on a chain. Each
+  cluster is laid out in rows of 24 um round its site, legalization moves its
+  cells to free sites, and they are then fixed in place, so that the tree's,
+  the repair's and the I/O revision's legalization leave them where they are.
+- Every spare and every tie net is ``dont_touch``: repair neither sizes,
+  buffers nor removes them.
+- Every input but a diode's is tied to the low output of its cluster's tie
+  cell: the flip-flops' D, clock and reset pins too. A spare flip-flop is thus
+  held in reset with its output at 0, has no clock, and is off the clock tree.
+  A metal change frees an input by cutting it from the tie net. The tie's high
+  output stays open, as do all outputs. A diode's pin stays open: a diode has
+  no gate, and a change connects it to the net it protects.
+- The tie cells get the same padding as synthesis's ties (npc.2), and fill
+  cells beside them.
+- Their leakage is counted in power, as every cell's is. A spare flip-flop has
+  no clock, so timing has no path through it.
+- The I/O revision's script holds every cell off the links' paths, spares
+  included, so its layout has the base's spares in the base's places. Its
+  count of changed cells counts the spares among the base's cells (918 of
+  about 121,700).
+
+An own check (``make check-spares``) counts the spares of the final layout by
+kind and cluster against this plan, checks their places, ties and open
+outputs, that none is on a clock net or a scan chain and none is in the east
+channel, and the reach. ``make test-check-spares`` shows it fail on a layout
+without cluster 5 and on one with a spare input left open.
+
+What the next release needs of them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The patch: synthesize the new RTL with the project's script, compare the
+  fan-in cones of its registers with the start's (register names match, gate
+  and net names don't), and write the changed logic in the kinds of the mix.
+  Map each gate onto a free spare of its kind, from the cluster nearest the
+  changed logic outwards. Cut the used spares' inputs from the tie net and
+  connect them, tie every input that the change leaves without a driver to a
+  tie cell's output, and leave removed logic in place, disconnected and tied.
+  Only the changed nets are routed again.
+- A spare flip-flop joins the clock at a leaf net of the ungated ``clk`` (or
+  ``pclk``) tree near its cluster, and takes the reset that its register has
+  in the RTL. The spare check lists, for each cluster, the nearest leaf net of
+  each tree with its driver and sinks (run record). A further sink adds its
+  clock pin (about 1.8 fF) and the wire (about 0.2 fF a um) to that leaf, and
+  its arrival follows that of the leaf's other sinks. In the centre band and
+  at the register file the nearest ``clk`` leaf is within 165 um of every
+  cluster; in the channels it is 350 to 1,250 um away, so a new register is
+  best built in a centre-band cluster.
+
 I/O ECO
 -------
 
