@@ -95,7 +95,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 # Placement: scan swap, global placement, scan stitch, repair, detailed placement
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(SRAM_VIEWS) FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/pins.tcl -- '$(PNR_VERSION)'
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/pins.tcl -- '$(PNR_VERSION)'
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	@mkdir -p $(@D)

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 set reports $::env(RESULTS_DIR)
 file mkdir $reports
 
@@ -27,12 +28,16 @@ if {$::env(GPL_TIMING_DRIVEN)} { lappend options -timing_driven }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend options -routability_driven }
 global_placement {*}$options
 
+# Insert the spare cells at their sites, after global placement and off the scan chains
+set spares [insert_spares]
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 
-# Legalize, and repair what legalizing stretched
+# Legalize, fix the spares where they landed, and repair what legalizing stretched
 detailed_placement
+fix_spares $spares
 improve_placement
 estimate_parasitics -placement
 repair_design
