@@ -49,6 +49,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
+.PHONY: check-spares test-check-spares def-digests
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
@@ -183,6 +184,7 @@ doc-pictures: final eco
 	DEF=$(BASE_BUILD)/route/$(DESIGN).def PICTURE=doc/images/routed.png $(PICTURE_RUN)
 	DEF=$(BASE_BUILD)/cts/$(DESIGN).def PICTURE=doc/images/congestion.png CONGESTION=1 $(PICTURE_RUN)
 	DEF=build/$(DESIGN)_eco/route/$(DESIGN).def PICTURE=doc/images/eco_routed.png $(PICTURE_RUN)
+	$(PYTHON) scripts/spare_picture.py $(BASE_BUILD)/final/$(DESIGN).def doc/images/spares.png --um-per-pixel 3
 
 # Pictures of the routed layout and of global-route congestion
 picture-route: route
@@ -222,6 +224,30 @@ check-floorplan: test-check-floorplan final
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --self-test
 
+# Own spare-cell check on the final layout, and its check on two bad layouts
+check-spares: final
+	$(PYTHON) scripts/check_spares.py --lef $(SC_LEF) --report $(FINAL)/spares.rpt $(FINAL)/$(DESIGN).def
+
+SPARE_FAULTS = missing-cluster:'cluster 5 at .*: missing' open-input:'spare_7_nand2_1_0/A: input left open'
+test-check-spares: final
+	@mkdir -p $(BUILD)/checks
+	@for fault in $(SPARE_FAULTS); do \
+	    bad=$${fault%%:*}; says=$${fault#*:}; copy=$(BUILD)/checks/spares_$$bad.def; \
+	    $(PYTHON) scripts/check_spares.py --make-bad $$bad $(FINAL)/$(DESIGN).def $$copy || exit 1; \
+	    if $(PYTHON) scripts/check_spares.py --lef $(SC_LEF) $$copy > $(BUILD)/checks/spares_$$bad.log; then \
+	        echo "test-check-spares: FAIL: the $$bad layout passed"; rm -f $$copy; exit 1; \
+	    fi; \
+	    rm -f $$copy; \
+	    grep -qE "FAIL: $$says" $(BUILD)/checks/spares_$$bad.log || \
+	        { echo "test-check-spares: FAIL: the $$bad layout failed, but not on $$says"; exit 1; }; \
+	    echo "test-check-spares: the $$bad layout failed as it should"; \
+	done
+	@echo "test-check-spares: PASS"
+
+# Digests of both revisions' final DEF, by which a later release shows that it rebuilt this layout exactly
+def-digests: final eco
+	sha256sum $(BASE_BUILD)/final/$(DESIGN).def build/$(DESIGN)_eco/final/$(DESIGN).def
+
 # Reference model and bench
 model:
 	model/run_model.sh
@@ -242,11 +268,11 @@ signoff-early: place
 # The project's own checks, beside the sign-off command
 OWN_CHECKS = model test-check-floorplan check-floorplan test-check-route check-route \
     clock-check test-clock-check equiv scan-check test-scan-check xcheck xcheck-netlist test-xcheck-netlist \
-    gating-check test-gating-check
+    gating-check test-gating-check check-spares test-check-spares
 
 # Own checks of the ECO revision: each check of the base's, run on the ECO's layout
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
-ECO_OWN_CHECKS = eco-check-floorplan eco-check-route eco-clock-check eco-equiv eco-scan-check eco-xcheck-netlist \
+ECO_OWN_CHECKS = eco-check-floorplan eco-check-route eco-clock-check eco-equiv eco-scan-check eco-xcheck-netlist eco-check-spares \
     test-check-frozen-grid check-frozen-grid
 
 eco-%:

@@ -45,6 +45,9 @@ def listed(keys, check):
     return False
 
 
+SPARE_CLOCK_PIN = re.compile(r"spare_\d+_dfrtp_\d+_\d+/CLK")
+
+
 def judge(folder, pending):
     """Findings on the route's reports; an unreadable report is a finding too"""
     findings = []
@@ -63,9 +66,22 @@ def judge(folder, pending):
     if match:
         names = [line.strip() for line in setup_report[match.end():].splitlines() if line.startswith("  ")]
         findings.append(f"{match.group(1)} unconstrained endpoints, such as {', '.join(names[:5])}")
-    for line in setup_report.splitlines():
-        if line.startswith("Warning:") and "unconstrained endpoint" not in line:
-            findings.append(f"check_setup: {line[9:].strip()}")
+    # Spare flip-flops have their clock pins tied (specification, section Spare cells), and no other
+    # register may be unclocked
+    lines = setup_report.splitlines()
+    for index, line in enumerate(lines):
+        if not line.startswith("Warning:") or "unconstrained endpoint" in line:
+            continue
+        names = []
+        for following in lines[index + 1:]:
+            if not following.startswith("  "):
+                break
+            names.append(following.strip())
+        if "unclocked register/latch pins" in line and names and all(SPARE_CLOCK_PIN.fullmatch(name) for name in names):
+            log(f"note: {len(names)} unclocked register pins, all spare flip-flops' tied clock pins")
+            continue
+        others = [name for name in names if not SPARE_CLOCK_PIN.fullmatch(name)]
+        findings.append(f"check_setup: {line[9:].strip()}" + (f" such as {', '.join(others[:3])}" if others else ""))
     unmatched = sorted({line.strip() for line in route_log.splitlines() if re.search(r"STA-\d+\].* not found", line)})
     if unmatched:
         findings.append(f"{len(unmatched)} constraints match nothing, such as {unmatched[0]}")
@@ -153,6 +169,17 @@ def self_test():
         if not run("missing", missing, []):
             log("self-test: FAIL: a missing report was not caught")
             failures += 1
+        spares = "Warning: There are 2 unclocked register/latch pins.\n  spare_0_dfrtp_1_0/CLK\n  spare_0_dfrtp_1_1/CLK\n"
+        if run("spares", {**good, "check_setup.rpt": spares}, []):
+            log("self-test: FAIL: the spare flip-flops' tied clock pins were judged bad")
+            failures += 1
+        unclocked = spares.replace("There are 2", "There are 3") + "  u_regs.run_reg/CLK\n"
+        found = run("unclocked", {**good, "check_setup.rpt": unclocked}, [])
+        if not any("u_regs.run_reg/CLK" in finding for finding in found):
+            log(f"self-test: FAIL: an unclocked register beside the spares was not caught ({found})")
+            failures += 1
+        else:
+            log(f"self-test: an unclocked register beside the spares fails: {found[0]}")
         late = {**good, "routed.timing.rpt": "worst slack max -0.05\nworst slack min 0.11\n"}
         if run("pending", late, [f"{DESIGN}:slack:setup/func/ss"]):
             log("self-test: FAIL: a pending setup miss was judged bad")
