@@ -202,6 +202,27 @@ cells. The flow adds metal fill on met1 to met5 to the platform's fill rules. Th
 is not a filled chip: the kit's density rules are checked on the chip after
 its own fill, and the block's DRC run does not check them.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers of both revisions hold 918 spare cells in 34
+clusters, for a later change of function in the metal layers alone: flip-flops
+with asynchronous reset, NAND, NOR, AND-OR, OR-AND, multiplexers, XOR,
+inverters and buffers, tie cells and antenna diodes (specification, section
+Spare cells). Fourteen clusters sit at named sites: the west zone, the
+register file, the output stage, the east end of the centre band, and five
+in each macro channel, among them the intake's pins on the north edge and the
+pulse-shaper pins of the base on the south edge. The other twenty follow the
+logic through the centre band. None lies in the east channel. Every logic
+cell is within 800 um of a cluster, and 95% within 300 um; the map is
+``doc/images/spares.png``.
+
+The spares' inputs are tied low by a tie cell in each cluster, their outputs
+are open, and they are not timed, since the flip-flops have no clock. They
+appear as cells named ``spare_*`` in the netlists and the GDS, and add their
+leakage to the power. The chip needs nothing of them: they are on no port, no
+clock net and no scan chain.
+
 Reset and test
 --------------
 
