@@ -1076,10 +1076,11 @@ What the next release needs of them
   in the RTL. The spare check lists, for each cluster, the nearest leaf net of
   each tree with its driver and sinks (run record). A further sink adds its
   clock pin (about 1.8 fF) and the wire (about 0.2 fF a um) to that leaf, and
-  its arrival follows that of the leaf's other sinks. In the centre band and
-  at the register file the nearest ``clk`` leaf is within 165 um of every
-  cluster; in the channels it is 350 to 1,250 um away, so a new register is
-  best built in a centre-band cluster.
+  its arrival follows that of the leaf's other sinks. At clusters 0 to 2
+  and 14 to 33 the nearest ``clk`` leaf is within 165 um; at cluster 3, at the
+  east end of the centre band, it is 780 um away, and in the channels 3 to
+  1,250 um. A new register is therefore best built at the register file or in
+  the centre band.
 
 I/O ECO
 -------
