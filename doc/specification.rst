@@ -974,8 +974,8 @@ scan swap); they are no scan flip-flops, so a register built from one is off
 the scan chains, and the change that uses it lists the loss of coverage.
 
 The 34 clusters hold 918 cells: 748 gates and flip-flops, 34 ties and 136
-diodes. That is 1.09% of the 84,473 synthesized cells, and 6,460 um2 of cell
-area, or 0.08 points of utilization, so the outline stays as set (Floorplan).
+diodes. That is 1.09% of the 84,461 synthesized cells, and 5,956 um2 of cell
+area, or 0.07 points of utilization, so the outline stays as set (Floorplan).
 
 Where they go
 ~~~~~~~~~~~~~
