@@ -1,30 +1,30 @@
 name,figure,value
 bonnethead_par,bench_symbol_cycles,210568
-bonnethead_par,cell_area_um2,959882
+bonnethead_par,cell_area_um2,990172
 bonnethead_par,core_area_um2,8.26863e+06
 bonnethead_par,die_area_um2,8.41354e+06
 bonnethead_par,excepted_endpoints,328
 bonnethead_par,exceptions,15
-bonnethead_par,hold_slack_ns,0.096096
+bonnethead_par,hold_slack_ns,0.099242
 bonnethead_par,max_delays_ns,29.3316
 bonnethead_par,period_ns,9.3316
-bonnethead_par,power_mw,269.004
-bonnethead_par,setup_slack_ns,0.244134
+bonnethead_par,power_mw,271.767
+bonnethead_par,setup_slack_ns,0.439666
 bonnethead_par,synth_cells,84461
 bonnethead_par,timed_endpoints,45148
-bonnethead_par,wire_length_um,5.63792e+06
+bonnethead_par,wire_length_um,5.74256e+06
 bonnethead_par_eco,bench_symbol_cycles,210568
-bonnethead_par_eco,cell_area_um2,960499
+bonnethead_par_eco,cell_area_um2,991560
 bonnethead_par_eco,core_area_um2,8.26863e+06
 bonnethead_par_eco,die_area_um2,8.41354e+06
-bonnethead_par_eco,eco_changed_cells_pct,0.263709
+bonnethead_par_eco,eco_changed_cells_pct,0.266093
 bonnethead_par_eco,excepted_endpoints,328
 bonnethead_par_eco,exceptions,15
-bonnethead_par_eco,hold_slack_ns,0.096095
+bonnethead_par_eco,hold_slack_ns,0.101819
 bonnethead_par_eco,max_delays_ns,29.3316
 bonnethead_par_eco,period_ns,9.3316
-bonnethead_par_eco,power_mw,269.012
-bonnethead_par_eco,setup_slack_ns,0.244165
+bonnethead_par_eco,power_mw,271.782
+bonnethead_par_eco,setup_slack_ns,0.439948
 bonnethead_par_eco,synth_cells,84461
 bonnethead_par_eco,timed_endpoints,45148
-bonnethead_par_eco,wire_length_um,5.67357e+06
+bonnethead_par_eco,wire_length_um,5.77969e+06
