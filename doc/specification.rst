@@ -983,11 +983,12 @@ Where they go
 Fourteen sites are set by the plan: one in the west zone (APB slave, crossings,
 resets, test control), one at the register file, one at the output stage, one
 at the east end of the centre band beside the pins of the I/O revision, and
-five along each macro channel, 1,100 to 1,300 um apart. Those at x = 1,130 um
+five along each macro channel, 680 to 1,270 um apart. Those at x = 1,130 um
 in the north channel and x = 4,700 um in the south channel sit at the
 intake's and the output stage's pins. The channels hold the write registers of
 the banks, the intake's write logic and the twiddle load, about 2,000 cells in
-all, which would otherwise be over 1 mm from a cluster. The other 20 sites
+all, which with clusters in the centre band alone would lie up to 1.6 mm from
+one. The other 20 sites
 follow the logic: they are the centres of a k-means clustering (Manhattan
 distance) of the logic cells of the release 1.1 base layout, which puts them
 through the lanes, the crossbars, the twiddle unit and the sequencer, each
@@ -1015,18 +1016,18 @@ the I/O revision, as the Floorplan section sets.
    * - 14 to 23
      - (750, 900), (930, 990), (950, 760), (1,320, 950), (1,350, 670),
        (1,550, 700), (1,740, 920), (1,850, 620), (1,980, 790), (2,030, 1,010)
-     - centre band: sequencer, carrier table, intake reads, twiddle unit, lanes
+     - centre band, west half: intake's read side, sequencer, twiddle unit, first lanes
    * - 24 to 33
      - (2,270, 650), (2,350, 870), (2,520, 640), (2,690, 910), (2,920, 670),
        (2,990, 970), (3,250, 900), (3,300, 650), (3,580, 960), (3,640, 670)
-     - centre band: lanes, crossbars, address generation, bank requests
+     - centre band, east half: lanes, crossbars, address generation, bank requests
 
 The reach of a cluster is the Manhattan distance from a logic cell to the
 nearest cluster's spares. Every logic cell is within 800 um of a cluster, and
 95% of them within 300 um; since every cluster holds every kind, this holds
-for each kind. A spare lies within 60 um of its site. At 800 um a metal route
-adds about 160 fF and, from a ``nand2_1`` at ss, about 1 ns, which the control
-paths that late fixes touch can carry.
+for each kind. A spare lies within 60 um of its site. By estimate, a metal
+route of 800 um adds about 160 fF and, from a ``nand2_1`` at ss, about 1 ns,
+which the control paths that late fixes touch can carry in a 9.33 ns cycle.
 
 How they sit
 ~~~~~~~~~~~~
@@ -1075,7 +1076,7 @@ What the next release needs of them
   ``pclk``) tree near its cluster, and takes the reset that its register has
   in the RTL. The spare check lists, for each cluster, the nearest leaf net of
   each tree with its driver and sinks (run record). A further sink adds its
-  clock pin (about 1.8 fF) and the wire (about 0.2 fF a um) to that leaf, and
+  clock pin (1.7 fF at ss) and the wire (about 0.2 fF a um) to that leaf, and
   its arrival follows that of the leaf's other sinks. At clusters 0 to 2
   and 14 to 33 the nearest ``clk`` leaf is within 165 um; at cluster 3, at the
   east end of the centre band, it is 780 um away, and in the channels 3 to
