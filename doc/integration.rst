@@ -9,9 +9,9 @@ edge, for the stepping that places the pulse shaper at the block's east end.
 This note gives what you need to place the block, connect it and time it at
 the chip level. Ports and registers are specified in the *Bonnethead-PAR
 interface* document. Every figure below comes from the sign-off of release
-1.1 (run 12, on the content of commit ``f5f2b21``) unless another release or
-run is named. Releases 1.0 (commit ``fea4c4d``) and 1.0.1 (commit ``98691e7``)
-have the same ports, pins, grid and budgets.
+1.2 (run 14, on the content of commit ``d344f31``) unless another release or
+run is named. Releases 1.0 (commit ``fea4c4d``), 1.0.1 (commit ``98691e7``)
+and 1.1 (commit ``7a76474``) have the same ports, pins, grid and budgets.
 
 Views
 -----
@@ -58,9 +58,9 @@ Pins
 ----
 
 The die is 5,164.0 x 1,629.3 um, with the long side east-west, and the core
-is 5,143.7 x 1,607.5 um. Release 1.1 keeps the outline of 1.0 (its
-utilization is 53.85% against 54.06%, inside the 0.5-point tolerance), so the
-chip's slot is unchanged. North and south pins are on met2 and west and east
+is 5,143.7 x 1,607.5 um. Releases 1.1 and 1.2 keep the outline of 1.0 (their
+utilization is 53.85% and 54.22% against 54.06%, inside the 0.5-point
+tolerance), so the chip's slot is unchanged. North and south pins are on met2 and west and east
 pins on met3, all on their layers' tracks. Coordinates are the pin centres.
 
 .. list-table::
@@ -101,37 +101,39 @@ Clocks and port budgets
 and reaches every register and SRAM clock pin through a balanced tree.
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. The
 ECO revision has the base's clock tree, cell for cell. Its mean arrival at ss
-is 0.2 ps later (3.9231 against 3.9229 ns), from the rerouted signal wires
-beside the tree, and its skew at ss is 0.560 ns against the base's 0.562 ns.
+is 0.2 ps later (3.8814 against 3.8812 ns), from the rerouted signal wires
+beside the tree, and its skew at ss is 0.425 ns against the base's 0.413 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` at the port registers, 1.0.1
      - ``clk`` at the port registers, 1.1
-     - ``clk`` latest pin and skew, 1.1
+     - ``clk`` at the port registers, 1.2
+     - ``clk`` latest pin and skew, 1.2
    * - ss_100C_1v60
-     - 4.06 ns
      - 3.92 ns
-     - 4.33 and 0.56 ns
+     - 3.88 ns
+     - 4.28 and 0.41 ns
    * - tt_025C_1v80
-     - 2.29 ns
      - 2.21 ns
-     - 2.35 and 0.27 ns
+     - 2.18 ns
+     - 2.33 and 0.23 ns
    * - ff_n40C_1v95
-     - 1.52 ns
      - 1.47 ns
-     - 1.55 and 0.18 ns
+     - 1.46 ns
+     - 1.57 and 0.19 ns
 
 The insertion that the neighbours must match is the mean arrival at the
 port registers, from the sign-off command. The latest pin and the skew cover
-every register and SRAM clock pin (``make clock-check``), and the ECO's are
-within 1 ps of the base's. In 1.0.1 the latest arrival at ss is 4.48 ns, at
-an SRAM's clock pin, with 0.38 ns of skew. In 1.1, with 27 clock gates, it is
-4.33 ns, at a register, 172 ps inside the 4.5 ns limit, and the skew is 38 ps
-inside its 0.6 ns limit. ``pclk``
-arrives at 0.48 ns at ss. The budgets count from the mean arrival, so the neighbours
+every register and SRAM clock pin (``make clock-check``). In 1.0.1 the
+latest arrival at ss is 4.48 ns, at an SRAM's clock pin, with 0.38 ns of
+skew; in 1.1, with 27 clock gates, 4.33 ns with 0.56 ns of skew. In 1.2 the
+tree was built again around the spare cells: the latest pin at ss is a
+register at 4.28 ns, 225 ps inside the 4.5 ns limit, and the skew is 0.41 ns.
+The mean arrival at the port registers is 40 ps earlier than at 1.1 at ss (30
+and 10 ps at tt and ff), so a chip that balanced its tree to 1.1 must take the
+1.2 figures. ``pclk`` arrives at 0.49 ns at ss. The budgets count from the mean arrival, so the neighbours
 must see the same insertion delay as the block.
 
 .. list-table::
@@ -173,16 +175,21 @@ from met5. The ECO revision has the base's grid, strap for strap.
    * - figure
      - release 1.0.1, base and ECO
      - release 1.1, base and ECO (run 12)
+     - release 1.2, base and ECO (run 14)
    * - power in the workload (testbench), tt_025C_1v80
      - 304.3 mW (SRAMs 119.4 mW)
      - 269.0 mW (SRAMs 119.4 mW)
+     - 271.8 mW (SRAMs 119.4 mW)
    * - current per rail
      - 169 mA at 1.8 V
      - 149 mA at 1.8 V
+     - 151 mA at 1.8 V
    * - static drop, VDD
      - 0.80 mV (0.045%)
      - 0.80 mV (0.045%)
+     - 0.80 mV (0.045%)
    * - static drop, VSS
+     - 1.21 mV (0.067%)
      - 1.21 mV (0.067%)
      - 1.21 mV (0.067%)
 

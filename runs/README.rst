@@ -159,3 +159,23 @@ decided something has a record beside this table.
      - 0
      - run 12's layouts
      - ``12_release_11.rst``
+   * - 14
+     - d344f31
+     - release 1.2 (spare cells): make signoff from a clean checkout, SIGNOFF PASS on both revisions at 271.8 mW, 127 min
+     - +0.440 (base), +0.440 (ECO)
+     - 0
+     - +0.099 (ff, base), +0.102 (ff, ECO)
+     - 0
+     - 0
+     - 990,172 (base), 991,560 (ECO)
+     - ``14_release_12.rst``
+   * - 15
+     - 110c2f5
+     - release 1.2: sign-off with --release on both revisions, on run 14's layouts, SIGNOFF PASS on both
+     - +0.440 (base), +0.440 (ECO)
+     - 0
+     - +0.099 (ff, base), +0.102 (ff, ECO)
+     - 0
+     - 0
+     - run 14's layouts
+     - ``14_release_12.rst``
