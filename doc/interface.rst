@@ -232,7 +232,7 @@ are ignored on writes. The block is *stopped* when ``CTRL.RUN`` is 0 and
      - ``STATUS``
      - read
      - see below
-     - bit 0 ``BUSY`` (a symbol is in progress), bit 1 ``SWEEP`` (zeroing sweep running), bit 2 ``STOPPED``, bit 3 ``HALF0_FULL``, bit 4 ``HALF1_FULL``
+     - bit 0 ``BUSY`` (a symbol is in progress), bit 1 ``SWEEP`` (zeroing sweep running), bit 2 ``STOPPED``, bit 3 ``HALF0_FULL``, bit 4 ``HALF1_FULL``, bit 5 ``DONE`` (``CLIP_COUNT`` holds a count not yet read)
    * - 0x014
      - ``INDEX_ERRORS``
      - read; a write clears it
@@ -247,7 +247,7 @@ are ignored on writes. The block is *stopped* when ``CTRL.RUN`` is 0 and
      - ``CLIP_COUNT``
      - read
      - 0
-     - bits 17:0, samples clipped in the last symbol that ended
+     - bits 17:0, samples clipped in the last iteration of the last symbol that ended
    * - 0x020
      - ``SYMBOLS``
      - read
@@ -267,6 +267,29 @@ are ignored on writes. The block is *stopped* when ``CTRL.RUN`` is 0 and
 ``CLIP_COUNT`` and ``STATUS.BUSY`` change when the drain has read the last
 sample of a symbol from the banks, at most 20 ``clk`` cycles after
 ``ps_last`` is taken.
+
+Clip count
+~~~~~~~~~~
+
+At the end of every symbol, ``CLIP_COUNT`` takes the number of samples clipped
+in the symbol's last iteration, which is its last clip pass, and
+``STATUS.DONE`` is set in the same cycle. The count of the last iteration
+shows how many samples still reach ``THRESH`` once the iterations are done,
+which is the figure for choosing ``THRESH``. A symbol with ``ITER`` = 0 has no
+clip pass and ends with ``CLIP_COUNT`` = 0. The count is at most 4,096, so
+bits 17:13 read as zero.
+
+``DONE`` tells software that polls ``STATUS`` whether ``CLIP_COUNT`` holds a
+value that it has not read yet. A read of ``CLIP_COUNT`` that returns the
+new value clears ``DONE``. ``DONE`` is set at every symbol's end, also when the
+new count equals the previous one, and it is 0 after ``rst_n``. A refused
+write to ``STATUS`` or ``CLIP_COUNT`` leaves it unchanged, as does a read of
+any other register. ``presetn`` does not reset it.
+
+A software loop that must see every count reads ``CLIP_COUNT`` once ``DONE``
+is set and before the next symbol ends, which is one symbol period later
+(311,040 ``clk`` cycles at ``ITER`` = 32, and at least 4,096 cycles at
+``ITER`` = 0).
 
 Right after ``rst_n`` is released, ``STATUS`` reads ``SWEEP`` = 1 and
 ``STOPPED`` = 1 until the zeroing sweep ends (520 cycles of ``clk``).
@@ -296,7 +319,7 @@ Requests that meet
    * - ``ITER``, ``THRESH`` or ``PART_EN`` written during a symbol
      - the symbol keeps the values latched at its start; the new value applies from the next symbol started
    * - ``CTRL.RUN`` cleared during a symbol
-     - the symbol runs to the end of its drain; no further symbol starts
+     - the symbol runs to the end of its drain, and ends with its count and ``DONE`` set; no further symbol starts
    * - ``CTRL.RUN`` set while a closed half waits
      - the symbol starts once the banks are clear
    * - ``TYPE`` or ``TWIDDLE`` written while not stopped
@@ -308,7 +331,19 @@ Requests that meet
    * - ``map_last`` on a dropped word
      - the half is closed, with the words stored before it
    * - ``ITER`` = 0
-     - the symbol is the IFFT of its carriers, with no clipping; its half is released at the end of the load
+     - the symbol is the IFFT of its carriers, with no clipping; its half is released at the end of the load; at its end ``CLIP_COUNT`` becomes 0 and ``DONE`` is set
+   * - a read of ``CLIP_COUNT`` whose data is taken in the cycle where ``CLIP_COUNT`` takes a new value
+     - the read returns the previous value and ``DONE`` stays set; the next read returns the new value and clears it
+   * - two symbols end with no read of ``CLIP_COUNT`` between them
+     - ``CLIP_COUNT`` holds the second symbol's count and the first is lost; ``DONE`` stays set, and one read clears it
+   * - ``rst_n`` asserted alone during a symbol
+     - the symbol is abandoned; ``CLIP_COUNT`` and ``DONE`` are 0 after the reset until the next symbol ends
+   * - ``presetn`` asserted alone
+     - ``CLIP_COUNT`` and ``DONE`` keep their values
+   * - ``ITER`` written between two symbols
+     - each symbol's count is that of its own last iteration at the ``ITER`` latched at its start; the write changes neither ``CLIP_COUNT`` nor ``DONE``
+   * - scan shift (``test_mode`` and ``scan_en`` high)
+     - ``CLIP_COUNT`` and ``DONE`` are undefined afterwards; assert ``rst_n`` before functional use
 
 Software sequence
 ~~~~~~~~~~~~~~~~~
@@ -318,3 +353,8 @@ the 16 type words, then the symbol settings, then sets ``CTRL.RUN``. To change
 the twiddles or the types, it clears ``RUN``, waits for ``STATUS.STOPPED``,
 writes, and sets ``RUN`` again. The twiddle table is not cleared by a reset,
 and software reloads it after power-up.
+
+To set ``THRESH`` from the clipping, software polls ``STATUS`` until ``DONE``
+is 1, reads ``CLIP_COUNT``, and writes ``THRESH`` for a later symbol. A new
+``THRESH`` applies from the next symbol that starts, which may already be the
+one after next if the engine has a closed half waiting.

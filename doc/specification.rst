@@ -30,6 +30,11 @@ same range, which changes no behaviour. As an unpacked array with a reset,
 the equivalence check's RTL reader numbered them from the last stage, so the
 check could not prove what they feed (finding L1 of the design review, run 07).
 
+Release 1.3 changes the function of the register file for software, as a
+metal-only revision of the I/O ECO's base layers (*Metal revision*). It is the
+second change after the freeze, and its reason is the software's use of
+``CLIP_COUNT``.
+
 Sizing
 ------
 
@@ -458,8 +463,9 @@ run in CI:
 A full MP3 symbol (458 carriers, QPSK of amplitude 4,096 a component,
 reference carriers at subcarriers 280 + 19 p) has an output RMS of 1,937 and a
 peak-to-average power ratio of 9.00 dB without clipping. After 32 iterations
-at ``THRESH`` = 3,293 (1.7 times the unclipped RMS) the ratio is 6.17 dB, with
-9,130 samples clipped. These figures come from ``make model``.
+at ``THRESH`` = 3,293 (1.7 times the unclipped RMS) the ratio is 6.17 dB. The
+first iteration clips 217 samples, the last 318, and all 32 together 9,130.
+These figures come from ``make model``.
 
 Rounding is half up, so it is biased. Projection keeps an error that lies
 outward, and the bias builds up over the iterations. With ``THRESH`` = 0 and
@@ -468,8 +474,9 @@ outward, and the bias builds up over the iterations. With ``THRESH`` = 0 and
 outward. Round-half-even would avoid this and is a candidate for a later
 revision.
 
-``CLIP_COUNT`` counts the samples with ``P > 4 THRESH^2`` over all clip passes
-of a symbol, at most 131,072.
+``CLIP_COUNT`` counts the samples with ``P > 4 THRESH^2`` in the last clip pass
+of a symbol, at most 4,096. Up to release 1.2 it counted them over all clip
+passes, at most 131,072.
 
 RTL structure
 -------------
@@ -1161,3 +1168,38 @@ met5. A short own check compares the supply nets' wiring and the SRAMs' places
 with the base's. Equivalence with the unchanged RTL, the testbench on the
 netlist, the scan shift through all eight chains and the four-state check run
 on the ECO's netlist as on the base's.
+
+Metal revision
+--------------
+
+Release 1.3 changes what ``CLIP_COUNT`` counts and adds ``STATUS.DONE`` (see
+*Clip count* in the interface). The chip carries the I/O ECO's revision, whose
+base layers (wells, diffusion, poly, contacts and local interconnect) are
+made, so the change is built in metal from the spare cells of *Spare cells*.
+It adds no port, no clock and no register bit visible in the map, and it
+widens no register.
+
+Function
+~~~~~~~~
+
+The sequencer restarts the clip count where a clip pass begins, rather than
+only where a symbol starts. A flip-flop (``clip_pass_q``) holds the clip-pass
+flag of the issued step (``step_clip``) for one cycle, and the count restarts
+in the cycle where ``step_clip`` is high and ``clip_pass_q`` is low, as well as
+at the symbol's start. The symbol's last clip pass is that of iteration
+``ITER - 1``. The passes of the final inverse transform clip nothing, so at the
+end of the drain the count holds the last clip pass's samples. With ``ITER`` =
+0 there is no clip pass, and the count stays at the 0 of the start.
+
+The first clipped result of a clip pass reaches the count 15 cycles (``L``)
+after the pass's first step, and the previous clip pass ended eleven passes
+earlier, so a restart never drops a clipped sample. An assertion in the
+sequencer checks this in every simulation.
+
+The register file has one new flip-flop, ``clip_done``, read as
+``STATUS.DONE``. The cycle that loads ``clip_last`` from the sequencer's count
+sets it. A read of ``CLIP_COUNT`` clears it in the cycle where the read data is
+taken, unless that cycle loads a new count: the read then returns the previous
+count and ``DONE`` stays set. Both new flip-flops are reset by ``rst_n``
+through the core's reset synchronizer, like the registers beside them.
+

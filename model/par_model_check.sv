@@ -248,7 +248,7 @@ module par_model_check;
     slot_words_t half;
     bit [SLOTS-1:0] present, types;
     symbol_words_t plain, clipped, round_trip;
-    int clip_count, thresh, worst, carriers, references, first_sample;
+    int clip_count, first_clips, thresh, worst, carriers, references, first_sample;
     real mean, peak, rms, papr_plain, papr_clipped, magnitude, limit;
     real ei, eq, err, worst_float, sum_error, sum_square, cosines [POINTS], sines [POINTS];
 
@@ -330,6 +330,7 @@ module par_model_check;
     $display("first clip pass at THRESH %0d: %0d samples clipped, largest magnitude %.1f (limit %.1f)",
              thresh, clip_count, peak, limit);
     if (peak > limit || clip_count == 0) fail("clip pass leaves samples above the threshold");
+    first_clips = clip_count;
 
     // Clip at a threshold set from the unclipped RMS
     run_symbol(half, present, types, 32, thresh, PART_EN_ALL, twiddles, clipped, clip_count);
@@ -337,8 +338,12 @@ module par_model_check;
     papr_clipped = decibels(peak / mean);
     $display("ITER 32, THRESH %0d (%.2f x RMS): RMS %.1f, peak %.1f, PAPR %.2f dB, clip count %0d, output hash %08h",
              thresh, CLIP_RATIO, $sqrt(mean), $sqrt(peak), papr_clipped, clip_count, symbol_hash(clipped));
+    $display("clipped samples: %0d in the first iteration, %0d in the last, %0d over all 32",
+             first_clips, clip_count, par_model_pkg::clip_total);
     $display("PAPR: %.2f dB at ITER 0, %.2f dB after 32 iterations", papr_plain, papr_clipped);
     if (papr_clipped >= papr_plain - 1.0) fail("iterations do not lower the PAPR");
+    if (clip_count == 0 || clip_count > POINTS || par_model_pkg::clip_total <= clip_count)
+      fail("the clip count is not that of the last iteration alone");
   endtask
 
   // -----------------------------------------------------------------------

@@ -505,6 +505,9 @@ package par_model_pkg;
     return (thresh != 0) ? lg(2 * longint'(thresh)) : 0;
   endfunction
 
+  // Samples clipped over all iterations of the last symbol run
+  int clip_total;
+
   // Samples come out in time order, as the drain sends them
   function automatic void run_symbol(const ref slot_words_t half, input bit [SLOTS-1:0] present,
                                      input bit [SLOTS-1:0] types, input int iter, input int thresh,
@@ -517,10 +520,13 @@ package par_model_pkg;
     load_symbol(half, present, types, part_en);
 
     // Iterate, then take the final IFFT
+    // CLIP_COUNT is the last clip pass's count; the total over all passes is kept for the figures.
     lg_double_thresh = double_thresh_log(thresh);
     clip_count = 0;
+    clip_total = 0;
     for (int it = 0; it < iter; it++) begin
-      clip_count += run_transform(IFFT, 1'b1, thresh, lg_double_thresh);
+      clip_count = run_transform(IFFT, 1'b1, thresh, lg_double_thresh);
+      clip_total += clip_count;
       void'(run_transform(FFT, 1'b1, thresh, lg_double_thresh));
     end
     void'(run_transform(IFFT, 1'b0, thresh, lg_double_thresh));

@@ -84,6 +84,8 @@ module par_regs #(
     logic [15:0] index_errors;
     logic [15:0] dup_errors;
     logic [17:0] clip_last;
+    logic        clip_done;
+    logic        clip_read;
     logic [15:0] symbols;
     logic [15:0] type_we;
     logic [15:0] type_gate_on;
@@ -182,7 +184,7 @@ module par_regs #(
                 read_data[27:0] = part_en;
             end
             if (hit_status) begin
-                read_data[4:0] = {half_full, stopped, sweep, busy};
+                read_data[5:0] = {clip_done, half_full, stopped, sweep, busy};
             end
             if (hit_index_errors) begin
                 read_data[15:0] = index_errors;
@@ -254,13 +256,20 @@ module par_regs #(
     end
 
     // Record symbols and clipping
+    // A new count sets DONE ahead of a read in the same cycle, which still returns the old count.
+    assign clip_read = cmd_valid && !cmd_write && hit_clip_count;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clip_last <= '0;
+            clip_done <= 1'b0;
             symbols <= '0;
         end else begin
             if (clip_count_valid) begin
                 clip_last <= clip_count;
+                clip_done <= 1'b1;
+            end else if (clip_read) begin
+                clip_done <= 1'b0;
             end
             if (symbol_sent) begin
                 symbols <= symbols + 16'd1;

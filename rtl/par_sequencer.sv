@@ -309,10 +309,13 @@ module par_sequencer
 
     // Count clipped samples
     // The count is kept in two halves with a registered carry, and read long after the last add.
+    // It restarts where a clip pass begins, so that a symbol ends with its last iteration's count.
     logic [3:0] clipped_now;
     logic [3:0] clipped_cycle;
     logic [9:0] count_low;
     logic       count_carry;
+    logic       clip_pass_q;
+    logic       count_restart;
 
     always_comb begin
         clipped_now = '0;
@@ -322,15 +325,18 @@ module par_sequencer
     end
 
     assign count_low = {1'b0, clip_count[8:0]} + 10'(clipped_cycle);
+    assign count_restart = starting || (step_clip && !clip_pass_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clipped_cycle <= '0;
             count_carry <= 1'b0;
             clip_count <= '0;
+            clip_pass_q <= 1'b0;
         end else begin
             clipped_cycle <= clipped_now;
-            if (starting) begin
+            clip_pass_q <= step_clip;
+            if (count_restart) begin
                 count_carry <= 1'b0;
                 clip_count <= '0;
             end else begin
@@ -338,6 +344,15 @@ module par_sequencer
                 clip_count[8:0] <= count_low[8:0];
                 clip_count[17:9] <= clip_count[17:9] + 9'(count_carry);
             end
+        end
+    end
+
+    // Check that a restart drops no clipped sample
+    // The first result of a clip pass reaches the count 15 cycles after its step.
+    always_ff @(posedge clk) begin
+        if (rst_n && count_restart) begin
+            assert (clipped_cycle == '0)
+            else $error("clip count restarted with a clipped sample pending");
         end
     end
 
