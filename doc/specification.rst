@@ -561,6 +561,8 @@ through the sign-off command and in the project's simulator.
      - random back-pressure on both links, symbols of 0, 1, 458 and 512 carriers, duplicates and host-band words
    * - ``resets`` (2 seeds)
      - each reset alone in mid-traffic, both at their minimum length, from a random start state, in each cycle of an APB access, and an access in the first cycle after each reset
+   * - ``clip_count``
+     - ``CLIP_COUNT`` and ``STATUS.DONE`` at each symbol's end: a read taken in the cycle of the update, two ends with no read between, ``ITER`` 0 to 3 written between symbols, ``RUN`` cleared mid-symbol, each reset alone, and ``rst_n`` after a scan shift
 
 Short scripts of the project cover what the sign-off command does not: a scan
 shift through all eight chains on the routed netlist, a four-state
