@@ -19,3 +19,5 @@ SIM = poppy
 export SIM_RUN = poppy sim --threads 2 --build-threads 2
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 EQUIV = eqcheck
+# Detailed route of the metal revision, in the router's own options
+export METAL_ROUTE = tools/metal_route.tcl
