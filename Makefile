@@ -7,6 +7,7 @@ SHELL = /bin/bash
 include tools/tools.mk
 include flow/config.mk
 include eco/config.mk
+include metal/config.mk
 
 OPENROAD = openroad -no_init -no_splash -exit
 PYTHON = python3
@@ -22,12 +23,16 @@ LAST_STAGE = floorplan
 else ifeq ($(REVISION),eco)
 BUILD = build/$(DESIGN)_eco
 LAST_STAGE = route
+else ifeq ($(REVISION),metal)
+BUILD = build/$(DESIGN)_metal
+LAST_STAGE = route
 else
 BUILD = $(BASE_BUILD)
 LAST_STAGE = place
 endif
-# The ECO revision keeps the base's RTL, and so its synthesized netlist
-ifeq ($(REVISION),eco)
+# The ECO revision keeps the base's RTL, and so its synthesized netlist; the metal revision's
+# netlist is that of the RTL in this tree
+ifneq ($(filter eco metal,$(REVISION)),)
 SYNTH_DIR = $(BASE_BUILD)/synth
 else
 SYNTH_DIR = $(BUILD)/synth
@@ -37,7 +42,7 @@ LAST_DEF = $(BUILD)/$(LAST_STAGE)/$(DESIGN).def
 
 export FLOW_DIR = flow
 export VIEWS_DIR = $(BUILD)/views
-ifeq ($(REVISION),eco)
+ifneq ($(filter eco metal,$(REVISION)),)
 export SDC_FILE = $(BUILD)/constraints/$(DESIGN).func.sdc
 else
 export SDC_FILE = constraints/$(DESIGN).func.sdc
@@ -49,9 +54,9 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: check-spares test-check-spares def-digests
+.PHONY: check-spares test-check-spares def-digests start check-frozen-grid-metal compare-cones test-compare-cones
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
-        picture picture-route clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
+        picture picture-route metal clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
 
 # Run-time views
@@ -68,7 +73,7 @@ ifeq ($(STANDIN),1)
 $(NETLIST): rtl/$(DESIGN).sv scripts/standin_netlist.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/standin_netlist.py $< $@
-else ifneq ($(REVISION),eco)
+else ifeq ($(filter eco metal,$(REVISION)),)
 $(SYNTH_DIR)/inputs.sha: $(SRAM_VIEWS) FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) flow/config.mk $(SRAM_VIEWS) -- '$(SYNTH_VERSION)' '$(RTL_FILES)'
 
@@ -113,8 +118,8 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	    $(PNR) -log $(@D)/cts.log flow/cts.tcl
 cts: $(BUILD)/cts/$(DESIGN).odb
 
-ifeq ($(REVISION),eco)
-# I/O ECO: the base's constraints with the new port budgets
+ifneq ($(filter eco metal,$(REVISION)),)
+# I/O ECO and metal revision: the base's constraints with the I/O revision's port budgets
 $(BUILD)/constraints/$(DESIGN).func.sdc: constraints/$(DESIGN).func.sdc eco/constraints.patch
 	@mkdir -p $(@D)
 	patch -s -o - $< eco/constraints.patch > $@
@@ -123,6 +128,21 @@ $(BUILD)/constraints/$(DESIGN).shift.sdc: constraints/$(DESIGN).shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+endif
+
+ifeq ($(REVISION),metal)
+# Metal revision: the patch on the start's final database, in place of placement, tree and routing
+$(BUILD)/route/inputs.sha: $(START_FINAL)/$(DESIGN).odb $(SDC_FILE) $(BUILD)/constraints/$(DESIGN).shift.sdc $(SRAM_VIEWS) FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) metal/metal.tcl metal/patch.tcl metal/config.mk $(METAL_ROUTE) $(FILL_RULES) \
+	    flow/route_report.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; \
+	    json.dump(rules, open(sys.argv[2], "w"), indent=1)' $(FILL_RULES) $(@D)/fill.json
+	INPUT_DB=$(START_FINAL)/$(DESIGN).odb RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' METAL_DIR=metal \
+	    $(PNR) -log $(@D)/route.log metal/metal.tcl
+else ifeq ($(REVISION),eco)
 # I/O ECO: the script on the base's final database, in place of placement, tree and routing
 $(BUILD)/route/inputs.sha: $(BASE_BUILD)/final/$(DESIGN).odb $(SDC_FILE) $(BUILD)/constraints/$(DESIGN).shift.sdc $(SRAM_VIEWS) FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) eco/eco.tcl eco/config.mk $(ECO_REPAIR) flow/route_report.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
@@ -173,6 +193,10 @@ final: $(FINAL)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN
 eco: final
 	$(MAKE) REVISION=eco final
 
+# Metal revision: routed database, GDS and views, made from the start's final database
+metal: start
+	$(MAKE) REVISION=metal final
+
 # Picture of the ECO revision's routed layout
 picture-eco: eco
 	DEF=build/$(DESIGN)_eco/route/$(DESIGN).def PICTURE=build/$(DESIGN)_eco/$(DESIGN).route.png QT_QPA_PLATFORM=offscreen \
@@ -219,14 +243,15 @@ picture: $(LAST_STAGE)
 
 # Own floorplan check on the final layout, and its check on bad inputs
 check-floorplan: test-check-floorplan final
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --revision $(or $(REVISION),base) $(FINAL)/$(DESIGN).def
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --revision $(if $(REVISION),eco,base) $(FINAL)/$(DESIGN).def
 
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --self-test
 
 # Own spare-cell check on the final layout, and its check on two bad layouts
 check-spares: final
-	$(PYTHON) scripts/check_spares.py --lef $(SC_LEF) --report $(FINAL)/spares.rpt $(FINAL)/$(DESIGN).def
+	$(PYTHON) scripts/check_spares.py --lef $(SC_LEF) --report $(FINAL)/spares.rpt \
+	    $(if $(filter metal,$(REVISION)),--patch $(BUILD)/route/patch.rpt) $(FINAL)/$(DESIGN).def
 
 SPARE_FAULTS = missing-cluster:'cluster 5 at .*: missing' open-input:'spare_7_nand2_1_0/A: input left open'
 test-check-spares: final
@@ -243,6 +268,18 @@ test-check-spares: final
 	    echo "test-check-spares: the $$bad layout failed as it should"; \
 	done
 	@echo "test-check-spares: PASS"
+
+# Start of the metal revision: release 1.2 from its commit, built by its own scripts into a folder of
+# its own, and shown equal to the I/O revision's layout of that release by its DEF digest
+$(START_DIR)/commit.txt:
+	rm -rf $(START_DIR)
+	mkdir -p $(START_DIR)
+	git archive $(START_COMMIT) | tar -x -C $(START_DIR)
+	echo $(START_COMMIT) > $@
+
+start: $(START_DIR)/commit.txt
+	$(MAKE) -C $(START_DIR) THREADS=$(THREADS) eco
+	echo "$(START_DEF_SHA256)  $(START_FINAL)/$(DESIGN).def" | sha256sum -c
 
 # Digests of both revisions' final DEF, by which a later release shows that it rebuilt this layout exactly
 def-digests: final eco
@@ -282,8 +319,36 @@ eco-%:
 check-frozen-grid: eco
 	$(PYTHON) scripts/check_frozen_grid.py $(BASE_BUILD)/final/$(DESIGN).def build/$(DESIGN)_eco/final/$(DESIGN).def
 
+# Supply wiring and SRAM places of the metal revision against its start
+check-frozen-grid-metal:
+	$(PYTHON) scripts/check_frozen_grid.py $(START_FINAL)/$(DESIGN).def build/$(DESIGN)_metal/final/$(DESIGN).def
+
+# Registers whose fan-in cones differ between the start's layout and the synthesis of this tree's
+# RTL: the 18 bits of the clip count, its carry and bit 5 of the read data changed, and two are new
+CONES_DIR = build/checks/cones
+CONE_LIBS = --liberty $(LIB_TYPICAL) --liberty $(SRAM_LIB)
+compare-cones: synth
+	@mkdir -p $(CONES_DIR)
+	$(PYTHON) scripts/eco_compare.py $(START_FINAL)/$(DESIGN).v $(NETLIST) $(CONE_LIBS) --ignore '^spare_' \
+	    --report $(CONES_DIR)/changed.txt --expect 22
+
+# The comparison on a netlist with one gate changed, which must show a changed register
+test-compare-cones: synth
+	@mkdir -p $(CONES_DIR)
+	$(PYTHON) scripts/eco_compare.py --mutate $(NETLIST) $(CONES_DIR)/mutant.v
+	! $(PYTHON) scripts/eco_compare.py $(NETLIST) $(CONES_DIR)/mutant.v $(CONE_LIBS) --expect 0
+	@echo "test-compare-cones: PASS, the changed gate was seen"
+
 test-check-frozen-grid:
 	$(PYTHON) scripts/check_frozen_grid.py --self-test
+
+# Own checks of the metal revision: each check of the I/O revision's, run on the metal revision's layout
+METAL_SIGNOFF_CONFIG = signoff/$(DESIGN)_metal.toml
+METAL_OWN_CHECKS = test-compare-cones compare-cones metal-check-floorplan metal-check-route metal-clock-check \
+    metal-equiv metal-scan-check metal-xcheck-netlist metal-check-spares test-check-frozen-grid check-frozen-grid-metal
+
+metal-%:
+	$(MAKE) --no-print-directory REVISION=metal $*
 
 # Both revisions from a clean build to GDS, the own checks on both layouts, and the whole sign-off
 # of each. RECORD=--record writes the figures of both runs into runs/signoff.csv.

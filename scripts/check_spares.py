@@ -7,7 +7,7 @@ diode's is tied to its cluster's tie cell and nothing else, that every output is
 is on a clock net or a scan chain, that the east channel holds none, and the clusters' reach over
 the logic.
 
-    scripts/check_spares.py --lef SC_LEF LAYOUT.def [--report FILE]
+    scripts/check_spares.py --lef SC_LEF LAYOUT.def [--report FILE] [--patch PATCH.rpt]
     scripts/check_spares.py --make-bad missing-cluster|open-input LAYOUT.def BAD.def
 """
 
@@ -170,10 +170,29 @@ def nearest_leaves(centres, components, nets, lef_pins):
     return leaves, rows
 
 
-def check(def_path, lef_path, report_path=None):
+def read_patch(path):
+    """Spares that a metal patch uses, and the cells that it leaves tied off."""
+    used, tied = {}, set()
+    if path:
+        for line in open(path):
+            fields = line.split()
+            if fields[:1] == ["spare"]:
+                used[fields[1]] = fields[2]
+            elif fields[:1] == ["tied"]:
+                tied.add(fields[1])
+        if not used:
+            raise SystemExit(f"check_spares: FAIL: {path} names no used spare")
+    return used, tied
+
+
+def check(def_path, lef_path, report_path=None, patch_path=None):
     lef_pins, sizes = read_lef(lef_path)
     components, nets, pin_net, clock_nets = read_def(def_path)
+    used, tied_off = read_patch(patch_path)
     failures = []
+    for name in used:
+        if name not in components:
+            failures.append(f"{name}: used by the patch, but not in the layout")
 
     # Spares by cluster and kind
     clusters = collections.defaultdict(lambda: collections.Counter())
@@ -251,7 +270,9 @@ def check(def_path, lef_path, report_path=None):
         for inst, pin in nets[low]:
             if inst == "PIN":
                 failures.append(f"{low}: reaches the port {pin}")
-            elif not inst.startswith(f"spare_{index}_"):
+            elif inst in used:
+                failures.append(f"{low}: still reaches {inst}/{pin}, which the patch uses")
+            elif not inst.startswith(f"spare_{index}_") and inst not in tied_off:
                 failures.append(f"{low}: reaches {inst}/{pin}, which is not a spare of cluster {index}")
         for name in members.get(index, []):
             if name == tie:
@@ -259,6 +280,17 @@ def check(def_path, lef_path, report_path=None):
             master = components[name][0]
             if master not in lef_pins:
                 failures.append(f"{name}: master {master} not in the LEF")
+                continue
+            if name in used:
+                # A used spare has every pin on a net of the patch, and no input on a tie
+                for pin, direction in lef_pins[master].items():
+                    net = pin_net.get((name, pin))
+                    if net is None:
+                        failures.append(f"{name}/{pin}: used by the patch, but left open")
+                    elif direction == "OUTPUT" and len(nets.get(net, [])) < 2:
+                        failures.append(f"{name}/{pin}: used by the patch, but {net} has no load")
+                    elif direction == "INPUT" and net.startswith("spare_"):
+                        failures.append(f"{name}/{pin}: used by the patch, but still on {net}")
                 continue
             for pin, direction in lef_pins[master].items():
                 net = pin_net.get((name, pin))
@@ -320,6 +352,12 @@ def check(def_path, lef_path, report_path=None):
     spares = sum(totals.values())
     logic = len(distances)
     log(f"{spares} spare cells in {len(members)} clusters, {len(SITES)} planned")
+    if used:
+        used_kinds = collections.Counter(components[name][0][len(PREFIX):] for name in used if name in components)
+        log(f"{len(used)} spares used by the patch; by kind, used and left: "
+            + ", ".join(f"{kind} {used_kinds.get(kind, 0)}/{totals.get(kind, 0) - used_kinds.get(kind, 0)}"
+                        for kind in MIX if kind != TIE))
+        log(f"{len(tied_off)} cells of the start tied off by the patch: {' '.join(sorted(tied_off))}")
     for failure in failures[:40]:
         log(f"FAIL: {failure}")
     if len(failures) > 40:
@@ -328,7 +366,8 @@ def check(def_path, lef_path, report_path=None):
     log(f"{verdict}: {len(failures)} failures")
     if report_path:
         with open(report_path, "w") as handle:
-            handle.write(f"spares {spares}\nclusters {len(members)}\nlogic_cells {logic}\nfailures {len(failures)}\n")
+            handle.write(f"spares {spares}\nclusters {len(members)}\nlogic_cells {logic}\nused {len(used)}\n"
+                         f"failures {len(failures)}\n")
     return not failures
 
 
@@ -352,6 +391,7 @@ def main():
     parser = argparse.ArgumentParser(description="Checks the spare cells of a final layout against the plan.")
     parser.add_argument("--lef", help="standard-cell LEF")
     parser.add_argument("--report", help="summary file")
+    parser.add_argument("--patch", help="patch report of a metal revision, naming the spares that it uses")
     parser.add_argument("--make-bad", choices=["missing-cluster", "open-input"])
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
@@ -362,7 +402,7 @@ def main():
         return 0
     if not args.lef or len(args.files) != 1:
         parser.error("give --lef and one layout")
-    return 0 if check(args.files[0], args.lef, args.report) else 1
+    return 0 if check(args.files[0], args.lef, args.report, args.patch) else 1
 
 
 if __name__ == "__main__":

@@ -1,0 +1,7 @@
+# Metal revision settings
+
+# Start: the I/O revision's final layout of release 1.2, rebuilt from that release's commit
+START_COMMIT = 110c2f51f3e435a3238833920cc177dafed3b663
+START_DEF_SHA256 = d2f436f02874518241322a3d7be566eb7d21603538a2a2c89ad688e6c920b932
+START_DIR = build/start
+START_FINAL = $(START_DIR)/build/$(DESIGN)_eco/final

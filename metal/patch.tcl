@@ -1,0 +1,89 @@
+# Metal patch of release 1.3
+
+# Each line connects a pin of the start's layout to a net: an input of a spare cell, freed from its
+# cluster's tie, an output of a spare cell, or an input of a start cell taken off its old driver.
+# Nets named eco_* are new. The start's nets were found by scripts/eco_compare.py, as the nets
+# whose function the new RTL's synthesis needs where the changed registers' cones leave the start's.
+
+# STATUS.DONE in the register file, on cluster 1
+# clip_done = clip_count_valid | (clip_done & !(cmd_valid & !cmd_write & hit CLIP_COUNT)).
+# _000903_ is !cmd_valid, _001391_ the decode of CLIP_COUNT's address, _000905_ !clip_count_valid.
+set patch_done {
+    spare_1_dfrtp_1_0   CLK      clknet_leaf_313_clk_tap
+    spare_1_dfrtp_1_0   RESET_B  net19222
+    spare_1_dfrtp_1_0   D        eco_clip_done_next
+    spare_1_dfrtp_1_0   Q        eco_clip_done
+    spare_1_nor2_1_0    A        u_regs.cmd_write
+    spare_1_nor2_1_0    B        _000903_
+    spare_1_nor2_1_0    Y        eco_clip_take
+    spare_1_nand2_1_0   A        eco_clip_take
+    spare_1_nand2_1_0   B        _001391_
+    spare_1_nand2_1_0   Y        eco_clip_read_n
+    spare_1_nand2_1_1   A        eco_clip_done
+    spare_1_nand2_1_1   B        eco_clip_read_n
+    spare_1_nand2_1_1   Y        eco_clip_keep_n
+    spare_1_nand2_1_2   A        _000905_
+    spare_1_nand2_1_2   B        eco_clip_keep_n
+    spare_1_nand2_1_2   Y        eco_clip_done_next
+}
+
+# STATUS bit 5 on the read data, on cluster 1
+# The read data's bit 5 (_002486_) gains net11717 & clip_done, where net11717 is the decode of a
+# STATUS read. The buffer to the response flop's hold mux takes the new bit.
+set patch_status {
+    spare_1_a21oi_1_0   A1       net11717
+    spare_1_a21oi_1_0   A2       eco_clip_done
+    spare_1_a21oi_1_0   B1       _002486_
+    spare_1_a21oi_1_0   Y        eco_status_bit5_n
+    spare_1_inv_1_0     A        eco_status_bit5_n
+    spare_1_inv_1_0     Y        eco_status_bit5
+    rebuffer15957       A        eco_status_bit5
+}
+
+# Count restart in the sequencer, on cluster 19 beside starting, and cluster 16 beside the count
+# restart = starting | (step_clip & !clip_pass_q); _000910_ is !starting.
+set patch_restart {
+    spare_19_dfrtp_1_0  CLK      clknet_leaf_446_clk_tap
+    spare_19_dfrtp_1_0  RESET_B  net19116
+    spare_19_dfrtp_1_0  D        u_engine.u_sequencer.step_clip
+    spare_19_dfrtp_1_0  Q        eco_clip_pass
+    spare_19_inv_1_0    A        u_engine.u_sequencer.step_clip
+    spare_19_inv_1_0    Y        eco_step_clip_n
+    spare_19_o21ai_1_0  A1       eco_clip_pass
+    spare_19_o21ai_1_0  A2       eco_step_clip_n
+    spare_19_o21ai_1_0  B1       _000910_
+    spare_19_o21ai_1_0  Y        eco_count_restart_local
+    spare_19_buf_4_0    A        eco_count_restart_local
+    spare_19_buf_4_0    X        eco_count_restart_far
+    spare_16_buf_4_0    A        eco_count_restart_far
+    spare_16_buf_4_0    X        eco_count_restart
+    spare_16_inv_4_0    A        eco_count_restart_far
+    spare_16_inv_4_0    Y        eco_count_restart_n
+}
+
+# The count's 19 inputs of the old clear, from the starting tree to the restart
+# Pins that saw starting take the restart, pins that saw !starting take its complement.
+set patch_clear {
+    _077299_  A   eco_count_restart
+    _077308_  A   eco_count_restart
+    _077310_  B1  eco_count_restart
+    _077313_  A   eco_count_restart
+    _077315_  B1  eco_count_restart
+    _077317_  A   eco_count_restart
+    _077319_  A   eco_count_restart
+    _077322_  A   eco_count_restart
+    _077328_  A   eco_count_restart
+    _077330_  B1  eco_count_restart
+    _077383_  A   eco_count_restart
+    _077385_  A   eco_count_restart
+    _077301_  B   eco_count_restart_n
+    _077303_  B   eco_count_restart_n
+    _077305_  B   eco_count_restart_n
+    _077324_  B1  eco_count_restart_n
+    _077376_  B1  eco_count_restart_n
+    _077379_  B1  eco_count_restart_n
+    _101047_  B   eco_count_restart_n
+}
+
+# Tree of starting whose cells may lose every load, and are then tied off in place
+set patch_dead_root _000910_
