@@ -54,7 +54,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: check-spares test-check-spares def-digests start check-frozen-grid-metal compare-cones test-compare-cones
+.PHONY: check-spares test-check-spares def-digests start check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route metal clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
@@ -332,6 +332,13 @@ compare-cones: synth
 	$(PYTHON) scripts/eco_compare.py $(START_FINAL)/$(DESIGN).v $(NETLIST) $(CONE_LIBS) --ignore '^spare_' \
 	    --report $(CONES_DIR)/changed.txt --expect 22
 
+# The metal revision's netlist against the same synthesis, with the used spare flip-flops named as
+# the registers that they stand for: no register may differ
+compare-cones-metal:
+	@mkdir -p $(CONES_DIR)
+	$(PYTHON) scripts/eco_compare.py build/$(DESIGN)_metal/final/$(DESIGN).v $(NETLIST) $(CONE_LIBS) --ignore '^spare_' \
+	    $(foreach pair,$(METAL_REGISTERS),--rename $(pair)) --report $(CONES_DIR)/metal.txt --expect 0
+
 # The comparison on a netlist with one gate changed, which must show a changed register
 test-compare-cones: synth
 	@mkdir -p $(CONES_DIR)
@@ -344,7 +351,7 @@ test-check-frozen-grid:
 
 # Own checks of the metal revision: each check of the I/O revision's, run on the metal revision's layout
 METAL_SIGNOFF_CONFIG = signoff/$(DESIGN)_metal.toml
-METAL_OWN_CHECKS = test-compare-cones compare-cones metal-check-floorplan metal-check-route metal-clock-check \
+METAL_OWN_CHECKS = test-compare-cones compare-cones compare-cones-metal metal-check-floorplan metal-check-route metal-clock-check \
     metal-equiv metal-scan-check metal-xcheck-netlist metal-check-spares test-check-frozen-grid check-frozen-grid-metal
 
 metal-%:

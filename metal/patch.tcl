@@ -28,31 +28,41 @@ set patch_done {
 }
 
 # STATUS bit 5 on the read data, on cluster 1
-# The read data's bit 5 (_002486_) gains net11717 & clip_done, where net11717 is the decode of a
-# STATUS read. The buffer to the response flop's hold mux takes the new bit.
+# The read data's bit 5 is _002486_ = !(x & y) & !_002484_, where _002484_ blocks writes and refused
+# reads; net11717 is the decode of STATUS. The new bit is !_002484_ & (net11717 & clip_done |
+# _002486_), which the buffer to the response flop's hold mux takes.
 set patch_status {
     spare_1_a21oi_1_0   A1       net11717
     spare_1_a21oi_1_0   A2       eco_clip_done
     spare_1_a21oi_1_0   B1       _002486_
     spare_1_a21oi_1_0   Y        eco_status_bit5_n
-    spare_1_inv_1_0     A        eco_status_bit5_n
-    spare_1_inv_1_0     Y        eco_status_bit5
+    spare_1_nor2_1_1    A        _002484_
+    spare_1_nor2_1_1    B        eco_status_bit5_n
+    spare_1_nor2_1_1    Y        eco_status_bit5
     rebuffer15957       A        eco_status_bit5
 }
 
-# Count restart in the sequencer, on cluster 19 beside starting, and cluster 16 beside the count
-# restart = starting | (step_clip & !clip_pass_q); _000910_ is !starting.
+# Count restart in the sequencer: the clip pass's first cycle on cluster 22 beside step_clip, the
+# restart on cluster 19 beside starting, and its drivers on cluster 16 beside the count
+# restart = starting | (step_clip & !clip_pass_q); _000910_ is !starting. The new flip-flop takes
+# step_clip's own clock leaf and reset net.
 set patch_restart {
-    spare_19_dfrtp_1_0  CLK      clknet_leaf_446_clk_tap
-    spare_19_dfrtp_1_0  RESET_B  net19116
-    spare_19_dfrtp_1_0  D        u_engine.u_sequencer.step_clip
-    spare_19_dfrtp_1_0  Q        eco_clip_pass
-    spare_19_inv_1_0    A        u_engine.u_sequencer.step_clip
-    spare_19_inv_1_0    Y        eco_step_clip_n
-    spare_19_o21ai_1_0  A1       eco_clip_pass
-    spare_19_o21ai_1_0  A2       eco_step_clip_n
-    spare_19_o21ai_1_0  B1       _000910_
-    spare_19_o21ai_1_0  Y        eco_count_restart_local
+    spare_22_dfrtp_1_0  CLK      clknet_leaf_828_clk_tap
+    spare_22_dfrtp_1_0  RESET_B  net19039
+    spare_22_dfrtp_1_0  D        u_engine.u_sequencer.step_clip
+    spare_22_dfrtp_1_0  Q        eco_clip_pass
+    spare_22_inv_1_0    A        u_engine.u_sequencer.step_clip
+    spare_22_inv_1_0    Y        eco_step_clip_n
+    spare_22_nor2_1_0   A        eco_step_clip_n
+    spare_22_nor2_1_0   B        eco_clip_pass
+    spare_22_nor2_1_0   Y        eco_clip_pass_start
+    spare_22_buf_4_0    A        eco_clip_pass_start
+    spare_22_buf_4_0    X        eco_clip_pass_start_far
+    spare_19_inv_1_0    A        eco_clip_pass_start_far
+    spare_19_inv_1_0    Y        eco_clip_pass_start_n
+    spare_19_nand2_1_0  A        eco_clip_pass_start_n
+    spare_19_nand2_1_0  B        _000910_
+    spare_19_nand2_1_0  Y        eco_count_restart_local
     spare_19_buf_4_0    A        eco_count_restart_local
     spare_19_buf_4_0    X        eco_count_restart_far
     spare_16_buf_4_0    A        eco_count_restart_far

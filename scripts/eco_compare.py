@@ -136,8 +136,11 @@ class Netlist:
         for left, right in ASSIGN.findall(text):
             self.aliases[net_name(left)] = net_name(right)
 
+    renames = {}
+
     def register_key(self, name):
-        return re.sub(r'\$_\w+$', '', name)
+        key = re.sub(r'\$_\w+$', '', name)
+        return self.renames.get(key, key)
 
 
 class Simulator:
@@ -307,6 +310,8 @@ def main():
     parser.add_argument('--vectors', type=int, default=262144)
     parser.add_argument('--seed', default='1')
     parser.add_argument('--ignore', action='append', default=[], help='regular expression of register names to leave out')
+    parser.add_argument('--rename', action='append', default=[],
+                        help='register of the first netlist that stands for one of the second, OLD=NEW')
     parser.add_argument('--report', help='file for the list of changed registers')
     parser.add_argument('--expect', type=int, help='fail unless exactly this many registers differ, are new or are gone')
     args = parser.parse_args()
@@ -315,10 +320,13 @@ def main():
     cells = liberty_cells(args.liberty)
     held = dict((item.split('=')[0], int(item.split('=')[1])) for item in args.hold)
 
+    renames = dict(item.split('=', 1) for item in args.rename)
     results = []
     for path in (args.start, args.new):
         print(f'eco_compare: reading {path}')
         netlist = Netlist(path, cells)
+        if path == args.start:
+            netlist.renames = renames
         if netlist.unknown:
             print(f'eco_compare: FAIL, cells without a Liberty view: {sorted(netlist.unknown)}')
             return 1
