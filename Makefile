@@ -54,7 +54,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: check-spares test-check-spares def-digests start check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
+.PHONY: check-spares test-check-spares def-digests start metal-report signoff-base check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route metal clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
@@ -259,7 +259,8 @@ test-check-spares: final
 	@for fault in $(SPARE_FAULTS); do \
 	    bad=$${fault%%:*}; says=$${fault#*:}; copy=$(BUILD)/checks/spares_$$bad.def; \
 	    $(PYTHON) scripts/check_spares.py --make-bad $$bad $(FINAL)/$(DESIGN).def $$copy || exit 1; \
-	    if $(PYTHON) scripts/check_spares.py --lef $(SC_LEF) $$copy > $(BUILD)/checks/spares_$$bad.log; then \
+	    if $(PYTHON) scripts/check_spares.py --lef $(SC_LEF) $(if $(filter metal,$(REVISION)),--patch $(BUILD)/route/patch.rpt) \
+	        $$copy > $(BUILD)/checks/spares_$$bad.log; then \
 	        echo "test-check-spares: FAIL: the $$bad layout passed"; rm -f $$copy; exit 1; \
 	    fi; \
 	    rm -f $$copy; \
@@ -357,19 +358,34 @@ METAL_OWN_CHECKS = test-compare-cones compare-cones compare-cones-metal metal-ch
 metal-%:
 	$(MAKE) --no-print-directory REVISION=metal $*
 
-# Both revisions from a clean build to GDS, the own checks on both layouts, and the whole sign-off
-# of each. RECORD=--record writes the figures of both runs into runs/signoff.csv.
-# make signoff runs alone and gives each sign-off run every core. The two runs go one after the
-# other: side by side they needed more than the machine's 48 GB, and the base's run was stopped
-# for memory (run 08).
+# Release 1.3: the start rebuilt from release 1.2's commit, the metal revision made from it, the own
+# checks on its layout and the whole sign-off of it. RECORD=--record writes its figures into
+# runs/signoff.csv. The base and the I/O revision are signed off at release 1.2.
 SIGNOFF_CORES ?= $(shell nproc)
+SIGNOFF_OWN_CHECKS = model xcheck gating-check test-gating-check test-check-floorplan test-check-route \
+    $(METAL_OWN_CHECKS) metal-test-clock-check metal-test-scan-check metal-test-xcheck-netlist metal-test-check-spares \
+    metal-report
 
 signoff:
+	scripts/run_targets.sh own-checks metal $(SIGNOFF_OWN_CHECKS); own=$$?; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(RECORD); metal=$$?; \
+	echo "signoff: own checks exit $$own, metal revision exit $$metal"; \
+	test $$own -eq 0 -a $$metal -eq 0
+
+# Both revisions of this tree's RTL from a clean build to GDS, the own checks on both layouts, and
+# the whole sign-off of each, as for release 1.2. The two runs go one after the other: side by side
+# they needed more than the machine's 48 GB, and the base's run was stopped for memory (run 08).
+signoff-base:
 	scripts/run_targets.sh own-checks final eco $(OWN_CHECKS) $(ECO_OWN_CHECKS); own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(RECORD); base=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(RECORD); eco=$$?; \
-	echo "signoff: own checks exit $$own, base exit $$base, ECO exit $$eco"; \
+	echo "signoff-base: own checks exit $$own, base exit $$base, ECO exit $$eco"; \
 	test $$own -eq 0 -a $$base -eq 0 -a $$eco -eq 0
+
+# Patch figures of the metal revision: nets rerouted, wire and fill against the start
+metal-report:
+	$(PYTHON) scripts/route_diff.py $(START_FINAL)/$(DESIGN).def build/$(DESIGN)_metal/final/$(DESIGN).def \
+	    --nets build/$(DESIGN)_metal/route/nets.txt --report build/$(DESIGN)_metal/final/route_diff.rpt
 
 # Continuous integration: bench and mutants, the flow through detailed routing, and the own checks
 CI_TARGETS = bench mutants coverage signoff-early $(OWN_CHECKS) \
