@@ -389,7 +389,8 @@ metal-report:
 
 # Continuous integration: bench and mutants, the flow through detailed routing, and the own checks
 CI_TARGETS = bench mutants coverage signoff-early $(OWN_CHECKS) \
-    eco-check-route eco-equiv test-check-frozen-grid check-frozen-grid
+    eco-check-route eco-equiv test-check-frozen-grid check-frozen-grid \
+    metal test-compare-cones compare-cones compare-cones-metal metal-check-route metal-check-spares
 
 ci:
 	scripts/run_targets.sh ci $(CI_TARGETS)

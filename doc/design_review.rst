@@ -300,3 +300,132 @@ only costs power, so neither the testbench nor the command's proof caught it.
 ``make gating-check`` counts each lane kind's gated clock edges against its
 own model of the window, and ``make test-gating-check`` and the command's
 ``faults`` check plant both faults, each of which fails it.
+
+Release 1.3 review
+------------------
+
+The change of ``CLIP_COUNT`` and the new ``STATUS.DONE`` were read once, with
+their cases, by a reviewer who had no part in them and had only the
+requirements, the interface and the specification's sections on the metal
+revision, the reference model, test, and clocks and resets. The twelve
+findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``presetn`` asserted during a read of ``CLIP_COUNT`` whose request has
+       already reached the ``clk`` side: ``DONE`` is cleared and the count is
+       never returned, which the interface's "``presetn`` alone keeps both"
+       did not say.
+     - serious
+     - The interface gives the case: the count can be lost, and software
+       reads ``CLIP_COUNT`` once after every ``presetn`` without waiting for
+       ``DONE``. The register file cannot tell an abandoned access from a
+       completed one, in metal or otherwise.
+     - Not simulated: *test=clip_count* asserts ``presetn`` alone with
+       ``DONE`` set and clear, not in mid-read (open).
+   * - M2
+     - The documents did not show that a metal change can carry the
+       function, nor which start nets it uses; one sentence claimed that no
+       register bit became visible.
+     - serious
+     - *Metal revision* gives the patch cell by cell, the start nets it
+       reuses, the clusters, clock leaves and resets; the sentence now says
+       that one ``STATUS`` bit is used.
+     - ``make compare-cones``, ``make compare-cones-metal`` and the metal
+       revision's sign-off (``equiv``, ``rtl``, ``frozen``), run 16.
+   * - M3
+     - The count restarts on each rising edge of ``step_clip``; a gap in
+       ``step_clip`` within a pass would restart it mid-pass and lose counts.
+     - serious
+     - ``step_clip`` is decoded from the pass and direction registers alone,
+       so it is high in every cycle of a clip pass; the specification says
+       so. An assertion in the sequencer fails if a restart drops a clipped
+       sample.
+     - The assertion in every simulation; *test=clip_count*: each symbol's
+       count against the model's last clip pass.
+   * - M4
+     - "A read whose data is taken in the update's cycle" names a cycle that
+       the ports do not show, and with equal counts the returned value does
+       not tell old from new.
+     - medium
+     - The interface states the case in port terms: a read that overlaps the
+       symbol's end returns either count, and ``DONE`` stays set only if the
+       previous one came back.
+     - *test=clip_count*, case a: reads swept across the symbol's end, the
+       boundary found by bisection, ``DONE`` checked after each.
+   * - M5
+     - It was open which accesses clear ``DONE``; a refused read near
+       ``CLIP_COUNT`` that cleared it would lose the count.
+     - medium
+     - Only a read of ``CLIP_COUNT`` that is not refused clears ``DONE``; a
+       misaligned access never reaches the register file.
+     - *test=clip_count*, case b: refused writes to ``STATUS`` and
+       ``CLIP_COUNT``, reads of other registers and a misaligned read leave
+       ``DONE`` set.
+   * - M6
+     - With ``ps_ready`` held low, the count and ``DONE`` can change before
+       ``ps_last`` is taken, while ``SYMBOLS`` still shows the old number.
+     - medium
+     - The interface says that ``DONE`` can rise before ``SYMBOLS`` counts
+       the symbol.
+     - The testbench's shadow of ``DONE`` accepts either value from a
+       symbol's first sample to 20 cycles after ``ps_last``; *test=stress*
+       runs random back-pressure. The order itself is not asserted.
+   * - M7
+     - At ``THRESH`` = 0 the comparison ``P > 4 THRESH^2`` would count every
+       nonzero sample.
+     - medium
+     - Clipping is off at ``THRESH`` = 0 and nothing is counted; the
+       interface says so.
+     - The testbench fails any symbol at ``THRESH`` = 0 for which the model
+       clips, and reads ``CLIP_COUNT`` = 0 after it (*test=iter*,
+       *test=registers*).
+   * - M8
+     - "How many samples still reach ``THRESH`` once the iterations are
+       done" is wrong: projection and the final transform regrow peaks.
+     - medium
+     - The interface now says the count is taken at the input of the last
+       clip pass and that the output can differ.
+     - ``make model``: 217 samples in the first clip pass, 318 in the last,
+       9,130 over 32.
+   * - M9
+     - Reading before the next symbol ends does not give one symbol period
+       of 311,040 cycles: back to back, the next end comes after that
+       symbol's processing time, far shorter at low ``ITER``.
+     - medium
+     - The interface points to the cycle budget and tells software to plan
+       for the smallest ``ITER`` it sets.
+     - *test=workload* measures the symbol period at ``ITER`` 32.
+   * - M10
+     - Software cannot tell that a count was lost when two symbols end with
+       no read between.
+     - medium
+     - No change: the change adds only ``DONE``, and ``SYMBOLS`` tells how
+       many symbols were sent between two reads. An overrun flag would be a
+       further register bit.
+     - *test=clip_count*, case b: the second count replaces the first and
+       one read clears ``DONE``.
+   * - M11
+     - Which layout carries 1.3, against which RTL it is proved, and what
+       scan loses were not stated.
+     - minor
+     - *Metal revision* gives the start, the sign-off configuration and the
+       scan coverage lost on the two new flip-flops.
+     - Run 16: the metal revision's sign-off and own checks, scan shift
+       through all eight chains.
+   * - M12
+     - Software written for 1.2 that compares ``STATUS`` as a whole word
+       sees 0x24, not 0x04, when the block has stopped after a symbol.
+     - minor
+     - The integration notes say so; ``DONE`` set after a symbol's end marks
+       release 1.3.
+     - The testbench checks ``STATUS`` bit by bit against its shadow in
+       every run.

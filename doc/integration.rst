@@ -6,6 +6,7 @@ exciter, in two revisions. The base revision sits between the subcarrier
 mapper to the north and the pulse-shaping upconverter to the south. The I/O
 ECO revision is the same design with the pulse-shaper link moved to the east
 edge, for the stepping that places the pulse shaper at the block's east end.
+Release 1.3 changes the I/O revision's function in the metal layers alone.
 This note gives what you need to place the block, connect it and time it at
 the chip level. Ports and registers are specified in the *Bonnethead-PAR
 interface* document. Every figure below comes from the sign-off of release
@@ -229,6 +230,40 @@ are open, and they are not timed, since the flip-flops have no clock. They
 appear as cells named ``spare_*`` in the netlists and the GDS, and add their
 leakage to the power. The chip needs nothing of them: they are on no port, no
 clock net and no scan chain.
+
+Metal revision, release 1.3
+---------------------------
+
+Release 1.3 is a metal-mask revision of the I/O revision: its base layers are
+those of release 1.2, and only met1 to met4 with their contacts and vias
+differ. The ports, pins, outline, grid, clock tree, budgets and views keep
+their 1.2 form, so nothing changes at the chip level. Two registers behave
+differently for software:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - up to release 1.2
+     - from release 1.3
+   * - ``CLIP_COUNT``
+     - samples clipped over all iterations of the last symbol that ended, up to 131,072
+     - samples clipped in the last iteration of that symbol, up to 4,096
+   * - ``STATUS`` bit 5
+     - reads 0
+     - ``DONE``: set when ``CLIP_COUNT`` takes a new value at a symbol's end, cleared by a read of ``CLIP_COUNT`` that returns it, 0 after ``rst_n``
+
+To set ``THRESH`` from the clipping, poll ``STATUS`` until ``DONE`` is 1 and
+read ``CLIP_COUNT``. Software that compares ``STATUS`` as a whole word must
+mask bit 5: once a symbol has ended, a stopped block reads 0x24, not 0x04.
+A block on which ``DONE`` rises after a symbol's end is release 1.3. After a
+``presetn`` alone, read ``CLIP_COUNT`` once without waiting for ``DONE``,
+since a read that the reset abandoned may have cleared it. The interface
+document gives the cases where requests meet.
+
+The change uses 18 of the 918 spare cells (specification, section Metal
+revision). The two new flip-flops are not on a scan chain, so scan does not
+reach them; the chains and their lengths are those of release 1.2.
 
 Reset and test
 --------------

@@ -273,23 +273,34 @@ Clip count
 
 At the end of every symbol, ``CLIP_COUNT`` takes the number of samples clipped
 in the symbol's last iteration, which is its last clip pass, and
-``STATUS.DONE`` is set in the same cycle. The count of the last iteration
-shows how many samples still reach ``THRESH`` once the iterations are done,
-which is the figure for choosing ``THRESH``. A symbol with ``ITER`` = 0 has no
-clip pass and ends with ``CLIP_COUNT`` = 0. The count is at most 4,096, so
-bits 17:13 read as zero.
+``STATUS.DONE`` is set in the same cycle. The count is the number of samples
+whose magnitude exceeds ``THRESH`` at the input of the last clip pass, so it
+tells how many peaks the last iteration still finds. The projection and the
+final transform after that pass let some peaks grow back, so the output can
+hold more or fewer samples above ``THRESH``. A symbol with ``ITER`` = 0 has no
+clip pass, and with ``THRESH`` = 0 nothing is clipped, so both end with
+``CLIP_COUNT`` = 0. The count is at most 4,096, so bits 17:13 read as zero.
 
 ``DONE`` tells software that polls ``STATUS`` whether ``CLIP_COUNT`` holds a
-value that it has not read yet. A read of ``CLIP_COUNT`` that returns the
-new value clears ``DONE``. ``DONE`` is set at every symbol's end, also when the
-new count equals the previous one, and it is 0 after ``rst_n``. A refused
-write to ``STATUS`` or ``CLIP_COUNT`` leaves it unchanged, as does a read of
-any other register. ``presetn`` does not reset it.
+value that it has not read yet. Each symbol's end sets it, also when the new
+count equals the previous one, and a read of ``CLIP_COUNT`` whose data is
+taken after that end clears it. The register file takes a read's data in one
+``clk`` cycle of the access. ``DONE`` is 0 after ``rst_n``. Only a read of
+``CLIP_COUNT`` that is not refused clears it, so a refused write to
+``STATUS`` or ``CLIP_COUNT``, a misaligned access near them (which never
+reaches the register file) and a read of any other register leave it
+unchanged. ``presetn`` does not reset it.
+
+The count and ``DONE`` change when the drain has read the symbol's last
+sample from the banks. If the pulse shaper holds ``ps_ready`` low, that can
+come before ``ps_last`` is taken, so ``DONE`` can rise before ``SYMBOLS``
+counts the symbol.
 
 A software loop that must see every count reads ``CLIP_COUNT`` once ``DONE``
-is set and before the next symbol ends, which is one symbol period later
-(311,040 ``clk`` cycles at ``ITER`` = 32, and at least 4,096 cycles at
-``ITER`` = 0).
+is set and before the next symbol ends. When symbols follow back to back,
+that is the processing time of the next symbol, which depends on its
+``ITER`` (*Cycle budget* in the specification); plan for the smallest
+``ITER`` that software sets.
 
 Right after ``rst_n`` is released, ``STATUS`` reads ``SWEEP`` = 1 and
 ``STOPPED`` = 1 until the zeroing sweep ends (520 cycles of ``clk``).
@@ -332,8 +343,10 @@ Requests that meet
      - the half is closed, with the words stored before it
    * - ``ITER`` = 0
      - the symbol is the IFFT of its carriers, with no clipping; its half is released at the end of the load; at its end ``CLIP_COUNT`` becomes 0 and ``DONE`` is set
-   * - a read of ``CLIP_COUNT`` whose data is taken in the cycle where ``CLIP_COUNT`` takes a new value
-     - the read returns the previous value and ``DONE`` stays set; the next read returns the new value and clears it
+   * - a read of ``CLIP_COUNT`` that overlaps a symbol's end
+     - the read returns the previous or the new count; ``DONE`` stays set if it returned the previous one (its data was taken in or before the update's cycle), and the next read returns the new count and clears it
+   * - ``presetn`` asserted during a read of ``CLIP_COUNT``
+     - the access is abandoned; if its request had reached the ``clk`` side, ``DONE`` is cleared and the count is not returned, otherwise ``DONE`` stays as it was, so after a ``presetn`` software reads ``CLIP_COUNT`` once without waiting for ``DONE``
    * - two symbols end with no read of ``CLIP_COUNT`` between them
      - ``CLIP_COUNT`` holds the second symbol's count and the first is lost; ``DONE`` stays set, and one read clears it
    * - ``rst_n`` asserted alone during a symbol

@@ -1178,8 +1178,8 @@ Release 1.3 changes what ``CLIP_COUNT`` counts and adds ``STATUS.DONE`` (see
 *Clip count* in the interface). The chip carries the I/O ECO's revision, whose
 base layers (wells, diffusion, poly, contacts and local interconnect) are
 made, so the change is built in metal from the spare cells of *Spare cells*.
-It adds no port, no clock and no register bit visible in the map, and it
-widens no register.
+It adds no port and no clock, widens no register, and uses one bit of
+``STATUS`` that read as zero before.
 
 Function
 ~~~~~~~~
@@ -1188,7 +1188,9 @@ The sequencer restarts the clip count where a clip pass begins, rather than
 only where a symbol starts. A flip-flop (``clip_pass_q``) holds the clip-pass
 flag of the issued step (``step_clip``) for one cycle, and the count restarts
 in the cycle where ``step_clip`` is high and ``clip_pass_q`` is low, as well as
-at the symbol's start. The symbol's last clip pass is that of iteration
+at the symbol's start. ``step_clip`` is high in every cycle of a clip pass,
+gaps in the issued steps included, because it is decoded from the pass and
+direction registers alone, so each clip pass restarts the count once. The symbol's last clip pass is that of iteration
 ``ITER - 1``. The passes of the final inverse transform clip nothing, so at the
 end of the drain the count holds the last clip pass's samples. With ``ITER`` =
 0 there is no clip pass, and the count stays at the 0 of the start.
@@ -1204,4 +1206,106 @@ sets it. A read of ``CLIP_COUNT`` clears it in the cycle where the read data is
 taken, unless that cycle loads a new count: the read then returns the previous
 count and ``DONE`` stays set. Both new flip-flops are reset by ``rst_n``
 through the core's reset synchronizer, like the registers beside them.
+
+The patch
+~~~~~~~~~
+
+The changed logic was found by synthesizing the new RTL with the project's
+script and comparing every register's next state with that of the start's
+routed netlist (``scripts/eco_compare.py``, by random simulation with
+262,144 vectors drawn at eight densities of ones). It finds 22 differences:
+the 18 bits of ``clip_count``, ``count_carry`` and bit 5 of the register
+file's response (``rsp_rdata[5]``) changed, and ``clip_pass_q`` and
+``clip_done`` are new. The same comparison names the start's nets that the
+new cones can reuse: the decodes of the ``CLIP_COUNT`` and ``STATUS``
+addresses, ``cmd_valid`` and ``clip_count_valid`` inverted, ``starting``
+inverted, and the block term of the read data. ``make compare-cones`` repeats
+it, and ``make compare-cones-metal`` compares the patched netlist with the
+synthesis, with the two spare flip-flops named as the registers they stand
+for, and finds no difference. The sign-off command's ``equiv`` proves the
+patched layout equal to the synthesis, and ``rtl`` to the RTL.
+
+The patch (``metal/patch.tcl``) uses 18 spare cells of four clusters, the
+nearest to the logic that each part connects to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cluster
+     - cells
+     - function
+   * - ``clip_done``
+     - 1 (register file)
+     - 1 dfrtp, 1 NOR2, 3 NAND2
+     - ``clip_count_valid | clip_done & !(cmd_valid & !cmd_write & hit of CLIP_COUNT)``
+   * - ``STATUS`` bit 5
+     - 1
+     - 1 AOI21, 1 NOR2
+     - the read data's bit 5 or ``clip_done`` on a ``STATUS`` read, under the read data's block term
+   * - first cycle of a clip pass
+     - 22 (beside ``step_clip``)
+     - 1 dfrtp, 1 inverter, 1 NOR2, 1 buffer (x4)
+     - ``step_clip & !clip_pass_q``
+   * - restart
+     - 19 (beside ``starting``)
+     - 1 inverter, 1 NAND2, 1 buffer (x4)
+     - ``starting`` or the first cycle of a clip pass
+   * - restart drivers
+     - 16 (beside the count)
+     - 1 buffer (x4), 1 inverter (x4)
+     - the restart and its complement to the 19 inputs of the count's old clear
+
+The 19 inputs of the count's old clear move from the tree of ``starting`` to
+the restart. One inverter of that tree (``rebuffer6611``) is left without a
+load; it stays in place with its input on cluster 16's tie. Every input of a
+used spare is taken off its cluster's tie, and no input is left open.
+``clip_done`` is clocked from ``clknet_leaf_313_clk_tap``, a leaf of the
+ungated ``clk`` tree that clocks registers of the register file 106 um away,
+and reset by ``net19222``, a branch of the core reset that resets the
+register file. ``clip_pass_q`` takes ``step_clip``'s own leaf
+(``clknet_leaf_828_clk_tap``) and reset (``net19039``), so that the one-cycle
+copy sees the same clock edge. Each adds one flip-flop clock pin (about
+1.7 fF) and its wire to the leaf.
+
+Neither new flip-flop is on a scan chain: the spares are plain ``dfrtp``
+cells, and a metal change cannot stitch them. The eight chains shift as in
+release 1.2. Scan cannot set or observe ``clip_done`` and ``clip_pass_q``
+directly, so stuck-at faults on their outputs and on the nets that only
+they read (the restart pulse, the ``DONE`` update) are tested only through
+the count and ``rsp_rdata[5]``, which are on the chains, and the
+flip-flops' own faults not at all.
+
+The metal stage
+~~~~~~~~~~~~~~~
+
+``make metal`` rebuilds the start from release 1.2's commit (``make start``,
+which checks the I/O revision's DEF against the SHA-256 recorded at 1.2),
+then runs ``metal/metal.tcl`` on the start's final database in a build folder
+of its own (``build/bonnethead_par_metal``). The script checks that each spare
+it uses is still free, connects the patch inside an incremental global
+route, ties off the cells that lose every load, takes the wires off every net
+that gained or lost a pin, takes the fill off met1 to met4, and routes in
+detail. Antenna violations are cured by bridges to a higher layer, never by
+cells. It fills met1 to met4 again with the kit's rules less met5, stops if
+any cell was added, removed, moved or changed, and writes the patch report.
+The final stage then writes the views and the GDS as for the I/O revision.
+
+The router reroutes the nets that the patch touched, and moves some
+neighbouring wires on met1 to met4 to make way for them. Holding every other
+net, by routing the changed nets in a scratch session in which all other
+nets are special, was not built, so the count of rerouted nets includes
+those neighbours (*How it is shown*).
+
+How it is shown
+~~~~~~~~~~~~~~~
+
+The metal revision has its own sign-off configuration. Its ``[frozen]`` table
+starts from the I/O revision's final layout of release 1.2 and keeps the base
+layers (every cell, fill and tap, in its place), the pins, their order, the
+outline and the clock tree, with the two spare flip-flops excepted as new
+clock sinks, and met5. ``files.synth`` is the synthesis of this tree's RTL.
+The limits are the I/O revision's. The own checks run on its layout as on the
+I/O revision's, and ``make metal-report`` counts the rerouted nets, the wire
+and the fill against the start.
 
