@@ -54,7 +54,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: check-spares test-check-spares def-digests start metal-report signoff-base check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
+.PHONY: check-spares test-check-spares def-digests start metal-mutants test-metal-mutants metal-report signoff-base check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route metal clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
@@ -340,6 +340,15 @@ compare-cones-metal:
 	$(PYTHON) scripts/eco_compare.py build/$(DESIGN)_metal/final/$(DESIGN).v $(NETLIST) $(CONE_LIBS) --ignore '^spare_' \
 	    $(foreach pair,$(METAL_REGISTERS),--rename $(pair)) --report $(CONES_DIR)/metal.txt --expect 0
 
+# Mutants of the release 1.3 logic, each of which the clip_count run must catch, and the check on a
+# run that leaves some alive
+metal-mutants:
+	$(PYTHON) scripts/metal_mutants.py build/checks/metal_mutants
+
+test-metal-mutants:
+	! $(PYTHON) scripts/metal_mutants.py build/checks/metal_mutants_iter --test iter --seed 3
+	@echo "test-metal-mutants: PASS, the iter run left mutants alive and the check failed"
+
 # The comparison on a netlist with one gate changed, which must show a changed register
 test-compare-cones: synth
 	@mkdir -p $(CONES_DIR)
@@ -362,7 +371,7 @@ metal-%:
 # checks on its layout and the whole sign-off of it. RECORD=--record writes its figures into
 # runs/signoff.csv. The base and the I/O revision are signed off at release 1.2.
 SIGNOFF_CORES ?= $(shell nproc)
-SIGNOFF_OWN_CHECKS = model xcheck gating-check test-gating-check test-check-floorplan test-check-route \
+SIGNOFF_OWN_CHECKS = model xcheck gating-check test-gating-check test-check-floorplan test-check-route metal-mutants test-metal-mutants \
     $(METAL_OWN_CHECKS) metal-test-clock-check metal-test-scan-check metal-test-xcheck-netlist metal-test-check-spares \
     metal-report
 
@@ -390,7 +399,8 @@ metal-report:
 # Continuous integration: bench and mutants, the flow through detailed routing, and the own checks
 CI_TARGETS = bench mutants coverage signoff-early $(OWN_CHECKS) \
     eco-check-route eco-equiv test-check-frozen-grid check-frozen-grid \
-    metal test-compare-cones compare-cones compare-cones-metal metal-check-route metal-check-spares
+    metal test-compare-cones compare-cones compare-cones-metal metal-check-route metal-check-spares \
+    metal-mutants test-metal-mutants
 
 ci:
 	scripts/run_targets.sh ci $(CI_TARGETS)
