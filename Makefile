@@ -54,7 +54,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: check-spares test-check-spares def-digests start metal-mutants test-metal-mutants metal-report signoff-base check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
+.PHONY: check-spares test-check-spares def-digests start metal-picture metal-mutants test-metal-mutants metal-report signoff-base check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route metal clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
@@ -132,16 +132,25 @@ endif
 
 ifeq ($(REVISION),metal)
 # Metal revision: the patch on the start's final database, in place of placement, tree and routing
+# The patch is connected on the start's database, the touched nets are routed in a session of their
+# own in which every other net is held as a special net, their routes are spliced into the patched
+# layout, and met1 to met4 are filled again.
 $(BUILD)/route/inputs.sha: $(START_FINAL)/$(DESIGN).odb $(SDC_FILE) $(BUILD)/constraints/$(DESIGN).shift.sdc $(SRAM_VIEWS) FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) metal/metal.tcl metal/patch.tcl metal/config.mk $(METAL_ROUTE) $(FILL_RULES) \
-	    flow/route_report.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
+	@$(STAMP) $@ $< $(FLOW_COMMON) metal/metal.tcl metal/patch.tcl metal/route.tcl metal/finish.tcl metal/config.mk \
+	    scripts/splice_routes.py $(METAL_ROUTE) $(FILL_RULES) flow/route_report.tcl -- '$(PNR_VERSION)' '$(LAYOUT_CORNERS)'
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; \
 	    json.dump(rules, open(sys.argv[2], "w"), indent=1)' $(FILL_RULES) $(@D)/fill.json
 	INPUT_DB=$(START_FINAL)/$(DESIGN).odb RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' METAL_DIR=metal \
-	    $(PNR) -log $(@D)/route.log metal/metal.tcl
+	    $(PNR) -log $(@D)/patch.log metal/metal.tcl
+	INPUT_DEF=$(@D)/patched.def RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
+	    $(PNR) -log $(@D)/route_touched.log metal/route.tcl
+	$(PYTHON) scripts/splice_routes.py --start $(START_FINAL)/$(DESIGN).def $(@D)/patched.def $(@D)/routed_touched.def \
+	    $(@D)/nets.txt --freed $(@D)/freed.txt $(@D)/routed.def
+	INPUT_DEF=$(@D)/routed.def RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
+	    $(PNR) -log $(@D)/route.log metal/finish.tcl
 else ifeq ($(REVISION),eco)
 # I/O ECO: the script on the base's final database, in place of placement, tree and routing
 $(BUILD)/route/inputs.sha: $(BASE_BUILD)/final/$(DESIGN).odb $(SDC_FILE) $(BUILD)/constraints/$(DESIGN).shift.sdc $(SRAM_VIEWS) FORCE
@@ -209,6 +218,12 @@ doc-pictures: final eco
 	DEF=$(BASE_BUILD)/cts/$(DESIGN).def PICTURE=doc/images/congestion.png CONGESTION=1 $(PICTURE_RUN)
 	DEF=build/$(DESIGN)_eco/route/$(DESIGN).def PICTURE=doc/images/eco_routed.png $(PICTURE_RUN)
 	$(PYTHON) scripts/spare_picture.py $(BASE_BUILD)/final/$(DESIGN).def doc/images/spares.png --um-per-pixel 3
+
+# Picture of the metal patch: the used spares in green, the touched and freed nets' wires in cyan
+metal-picture:
+	cat build/$(DESIGN)_metal/route/nets.txt build/$(DESIGN)_metal/route/freed.txt > build/$(DESIGN)_metal/route/nets_drawn.txt
+	$(PYTHON) scripts/spare_picture.py build/$(DESIGN)_metal/final/$(DESIGN).def doc/images/metal_patch.png --um-per-pixel 1 \
+	    --patch build/$(DESIGN)_metal/route/patch.rpt --nets build/$(DESIGN)_metal/route/nets_drawn.txt --window 550 540 2100 960
 
 # Pictures of the routed layout and of global-route congestion
 picture-route: route

@@ -1225,7 +1225,7 @@ synthesis, with the two spare flip-flops named as the registers they stand
 for, and finds no difference. The sign-off command's ``equiv`` proves the
 patched layout equal to the synthesis, and ``rtl`` to the RTL.
 
-The patch (``metal/patch.tcl``) uses 18 spare cells of four clusters, the
+The patch (``metal/patch.tcl``) uses 16 spare cells of four clusters, the
 nearest to the logic that each part connects to:
 
 .. list-table::
@@ -1280,22 +1280,29 @@ The metal stage
 ~~~~~~~~~~~~~~~
 
 ``make metal`` rebuilds the start from release 1.2's commit (``make start``,
-which checks the I/O revision's DEF against the SHA-256 recorded at 1.2),
-then runs ``metal/metal.tcl`` on the start's final database in a build folder
-of its own (``build/bonnethead_par_metal``). The script checks that each spare
-it uses is still free, connects the patch inside an incremental global
-route, ties off the cells that lose every load, takes the wires off every net
-that gained or lost a pin, takes the fill off met1 to met4, and routes in
-detail. Antenna violations are cured by bridges to a higher layer, never by
-cells. It fills met1 to met4 again with the kit's rules less met5, stops if
-any cell was added, removed, moved or changed, and writes the patch report.
-The final stage then writes the views and the GDS as for the I/O revision.
+which checks the I/O revision's DEF against the SHA-256 recorded at 1.2), and
+then works in a build folder of its own (``build/bonnethead_par_metal``) in
+four steps:
 
-The router reroutes the nets that the patch touched, and moves some
-neighbouring wires on met1 to met4 to make way for them. Holding every other
-net, by routing the changed nets in a scratch session in which all other
-nets are special, was not built, so the count of rerouted nets includes
-those neighbours (*How it is shown*).
+#. ``metal/metal.tcl`` reads the start's final database, checks that each
+   spare it uses is still free, connects the patch, ties off the cells that
+   lose every load, takes the wires off every net that gained or lost a pin,
+   takes the fill off met1 to met4 and writes the patched layout.
+#. ``metal/route.tcl`` reads the patched layout into a session of its own in
+   which every other net is held: its wires become special wires of the same
+   shapes, which the router routes around and never moves. It routes the
+   touched nets globally and in detail, and cures antenna violations by
+   bridges to a higher layer, never by cells. Where a violation is left
+   because the held wires leave a spare's pins no way in, the held nets within
+   0.5 um of it are freed and routed again with the touched nets, the window
+   doubling each round.
+#. ``scripts/splice_routes.py`` puts the routes of the touched and freed nets
+   into the patched layout, and stops if a cell differs from the start.
+#. ``metal/finish.tcl`` fills met1 to met4 again with the kit's rules less
+   met5, checks placement and antennas, and saves the routed database.
+
+The final stage then writes the views and the GDS as for the I/O revision.
+Every other net keeps its wires exactly, and met5 keeps its straps and fill.
 
 How it is shown
 ~~~~~~~~~~~~~~~

@@ -26,6 +26,8 @@ if {[llength $corners] > 1} {
 # Design
 if {[info exists ::env(INPUT_DB)]} {
     read_db $::env(INPUT_DB)
+} elseif {[info exists ::env(INPUT_DEF)]} {
+    read_def $::env(INPUT_DEF)
 } else {
     read_verilog $::env(NETLIST)
     link_design $design
@@ -40,7 +42,7 @@ proc set_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
-if {[info exists ::env(INPUT_DB)]} { set_layers }
+if {[info exists ::env(INPUT_DB)] || [info exists ::env(INPUT_DEF)]} { set_layers }
 
 # Cells that repair may not use
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]

@@ -181,26 +181,6 @@ foreach fill [$block getFills] {
 }
 puts "metal: removed $removed_fill fill shapes below met5"
 
-# Route the touched nets in detail, and cure antennas by bridges on the routes
-source $::env(METAL_ROUTE)
-check_antennas -report_file $results/antenna.rpt
-
-# Fill met1 to met4 again, from a copy of the kit's rules without met5
-density_fill -rules $results/fill.json
-global_connect
-check_placement -verbose
-
-# Stop if any cell was added, removed, moved or changed
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} { error "metal: cell $name was added" }
-    if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_cells $name]} {
-        error "metal: cell $name was changed or moved"
-    }
-}
-if {[llength [$block getInsts]] != [dict size $start_cells]} { error "metal: a cell was removed" }
-puts "metal: every cell as in the start"
-
 # Write the patch's size
 set report [open $results/patch.rpt w]
 puts $report "spares_used [dict size $used_spares]"
@@ -212,9 +192,7 @@ foreach name $dead { puts $report "tied $name" }
 puts $report "pins_connected $moves"
 puts $report "nets_routed [llength $touched_names]"
 close $report
-save_stage
 
-# Report the route
-set reports $results
-source $::env(FLOW_DIR)/route_report.tcl
-report_route
+# Write the patched layout, with the touched nets unrouted, for the routing session
+write_def $results/patched.def
+puts "metal: wrote $results/patched.def"

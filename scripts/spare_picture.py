@@ -5,7 +5,11 @@ Draws the core, the SRAMs (pink), the logic cells' density (grey), the east chan
 and every spare cell (red) with a frame round its cluster (yellow), from the layout's DEF.
 The layout viewer does not draw single cells at this scale, so the picture is drawn here.
 
-    scripts/spare_picture.py LAYOUT.def OUT.png [--um-per-pixel 2]
+    scripts/spare_picture.py LAYOUT.def OUT.png [--um-per-pixel 2] [--patch PATCH.rpt] [--nets NETS.txt]
+                             [--window X0 Y0 X1 Y1]
+
+With a metal patch's report, the spares that the patch uses are drawn in green, with a green frame,
+and the wires of the nets listed in cyan.
 """
 
 import argparse
@@ -22,7 +26,7 @@ def read(path):
     units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     start, end = text.index("\nCOMPONENTS"), text.index("\nEND COMPONENTS")
-    cells, macros, spares = [], [], {}
+    cells, macros, spares, names = [], [], {}, {}
     for statement in text[start:end].split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
         if not match:
@@ -34,9 +38,30 @@ def read(path):
             macros.append((x, y))
         elif spare:
             spares.setdefault(int(spare.group(1)), []).append((x, y))
+            names[(int(spare.group(1)), len(spares[int(spare.group(1))]) - 1)] = name
         elif not master.split("__")[-1].startswith(PHYSICAL):
             cells.append((x, y))
-    return die, cells, macros, spares
+    return die, cells, macros, spares, names
+
+
+def wires(path, names):
+    """Segments of the named nets' routes, in um."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    start, end = text.index("\nNETS"), text.index("\nEND NETS")
+    segments = []
+    for statement in text[start:end].split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or head.group(1) not in names:
+            continue
+        for path_text in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            last = None
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", path_text):
+                point = (last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units)
+                if last is not None:
+                    segments.append((last, point))
+                last = point
+    return segments
 
 
 def write_png(path, width, height, pixels):
@@ -57,8 +82,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--um-per-pixel", type=float, default=2.0)
+    parser.add_argument("--patch", help="patch report naming the used spares")
+    parser.add_argument("--window", type=float, nargs=4, help="part of the die to draw, in um")
+    parser.add_argument("--nets", help="file of nets whose wires are drawn")
     args = parser.parse_args()
-    die, cells, macros, spares = read(args.def_file)
+    die, cells, macros, spares, names = read(args.def_file)
+    used = set()
+    if args.patch:
+        used = {line.split()[1] for line in open(args.patch) if line.startswith("spare ")}
+        if not used:
+            raise SystemExit(f"spare_picture: {args.patch} names no used spare")
+    if args.window:
+        die = list(args.window)
     scale = args.um_per_pixel
     width, height = int((die[2] - die[0]) / scale) + 1, int((die[3] - die[1]) / scale) + 1
     pixels = bytearray(width * height * 3)
@@ -92,13 +127,26 @@ def main():
         east = max(x for x, _ in macros) + SRAM_SIZE[0]
         box(east, die[1] + 10, die[2] - 10, die[3] - 10, (80, 140, 255), thickness=2)
     box(die[0] + 10, die[1] + 10, die[2] - 10, die[3] - 10, (120, 120, 120))
-    for members in spares.values():
+    frame = max(1, int(3 * 2.0 / scale))
+    for cluster, members in spares.items():
         xs, ys = [p[0] for p in members], [p[1] for p in members]
-        box(min(xs) - 24, min(ys) - 24, max(xs) + 30, max(ys) + 30, (255, 220, 0), thickness=3)
-        for x, y in members:
-            box(x, y, x + 3, y + 2.7, (255, 40, 40), fill=True)
+        hit = any(names[(cluster, index)] in used for index in range(len(members)))
+        box(min(xs) - 24, min(ys) - 24, max(xs) + 30, max(ys) + 30, (60, 220, 60) if hit else (255, 220, 0),
+            thickness=frame)
+        for index, (x, y) in enumerate(members):
+            if names[(cluster, index)] in used:
+                box(x - 1, y - 1, x + 4, y + 3.7, (60, 255, 60), fill=True)
+            else:
+                box(x, y, x + 3, y + 2.7, (255, 40, 40), fill=True)
+    if args.nets:
+        for (x0, y0), (x1, y1) in wires(args.def_file, set(open(args.nets).read().split())):
+            steps = int(max(abs(x1 - x0), abs(y1 - y0)) / scale) + 1
+            for step in range(steps + 1):
+                x, y = x0 + (x1 - x0) * step / steps, y0 + (y1 - y0) * step / steps
+                put(int((x - die[0]) / scale), int((y - die[1]) / scale), (0, 230, 255))
     write_png(args.png, width, height, pixels)
-    print(f"spare_picture: {len(spares)} clusters, {sum(len(m) for m in spares.values())} spares, {width} x {height} px: {args.png}")
+    print(f"spare_picture: {len(spares)} clusters, {sum(len(m) for m in spares.values())} spares, {len(used)} used, "
+          f"{width} x {height} px: {args.png}")
 
 
 if __name__ == "__main__":
