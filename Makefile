@@ -54,7 +54,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: check-spares test-check-spares def-digests start metal-picture metal-mutants test-metal-mutants metal-report signoff-base check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
+.PHONY: check-spares test-check-spares def-digests start metal-paths metal-picture metal-mutants test-metal-mutants metal-report signoff-base check-frozen-grid-metal compare-cones compare-cones-metal test-compare-cones
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route metal clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
@@ -218,6 +218,11 @@ doc-pictures: final eco
 	DEF=$(BASE_BUILD)/cts/$(DESIGN).def PICTURE=doc/images/congestion.png CONGESTION=1 $(PICTURE_RUN)
 	DEF=build/$(DESIGN)_eco/route/$(DESIGN).def PICTURE=doc/images/eco_routed.png $(PICTURE_RUN)
 	$(PYTHON) scripts/spare_picture.py $(BASE_BUILD)/final/$(DESIGN).def doc/images/spares.png --um-per-pixel 3
+
+# Worst slack on the paths into the registers that the metal patch changed, from the sign-off's tables
+metal-paths:
+	$(PYTHON) scripts/changed_paths.py build/signoff/$(DESIGN)_metal/timing/func/ss_100C_1v60/sta.tsv \
+	    build/signoff/$(DESIGN)_metal/timing/func/ff_n40C_1v95/sta.tsv
 
 # Picture of the metal patch: the used spares in green, the touched and freed nets' wires in cyan
 metal-picture:
