@@ -146,11 +146,11 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	INPUT_DB=$(START_FINAL)/$(DESIGN).odb RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' METAL_DIR=metal \
 	    $(PNR) -log $(@D)/patch.log metal/metal.tcl
 	INPUT_DEF=$(@D)/patched.def RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
-	    $(PNR) -log $(@D)/route_touched.log metal/route.tcl
+	    $(PNR) -log $(@D)/route.log metal/route.tcl
 	$(PYTHON) scripts/splice_routes.py --start $(START_FINAL)/$(DESIGN).def $(@D)/patched.def $(@D)/routed_touched.def \
 	    $(@D)/nets.txt --freed $(@D)/freed.txt $(@D)/routed.def
 	INPUT_DEF=$(@D)/routed.def RESULTS_DIR=$(@D) CORNERS='$(LAYOUT_CORNERS)' \
-	    $(PNR) -log $(@D)/route.log metal/finish.tcl
+	    $(PNR) -log $(@D)/finish.log metal/finish.tcl
 else ifeq ($(REVISION),eco)
 # I/O ECO: the script on the base's final database, in place of placement, tree and routing
 $(BUILD)/route/inputs.sha: $(BASE_BUILD)/final/$(DESIGN).odb $(SDC_FILE) $(BUILD)/constraints/$(DESIGN).shift.sdc $(SRAM_VIEWS) FORCE

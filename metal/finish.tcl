@@ -1,5 +1,6 @@
 # Metal revision: the spliced layout, fill and reports
 
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set_propagated_clock [all_clocks]
 set results $::env(RESULTS_DIR)

@@ -3,6 +3,7 @@
 # Read the patched layout into a session of its own
 # Every net but the touched ones becomes special, with its wires as special wires, so that the
 # router routes the touched nets around them and moves none of them.
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
