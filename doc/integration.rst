@@ -261,7 +261,7 @@ A block on which ``DONE`` rises after a symbol's end is release 1.3. After a
 since a read that the reset abandoned may have cleared it. The interface
 document gives the cases where requests meet.
 
-The change uses 16 of the 918 spare cells (specification, section Metal
+The change uses 18 of the 918 spare cells (specification, section Metal
 revision). The two new flip-flops are not on a scan chain, so scan does not
 reach them; the chains and their lengths are those of release 1.2.
 

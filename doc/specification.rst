@@ -1225,7 +1225,7 @@ synthesis, with the two spare flip-flops named as the registers they stand
 for, and finds no difference. The sign-off command's ``equiv`` proves the
 patched layout equal to the synthesis, and ``rtl`` to the RTL.
 
-The patch (``metal/patch.tcl``) uses 16 spare cells of four clusters, the
+The patch (``metal/patch.tcl``) uses 18 spare cells of five clusters, the
 nearest to the logic that each part connects to:
 
 .. list-table::
@@ -1235,10 +1235,14 @@ nearest to the logic that each part connects to:
      - cluster
      - cells
      - function
-   * - ``clip_done``
+   * - read strobe of ``CLIP_COUNT``
      - 1 (register file)
-     - 1 dfrtp, 1 NOR2, 3 NAND2
-     - ``clip_count_valid | clip_done & !(cmd_valid & !cmd_write & hit of CLIP_COUNT)``
+     - 1 NOR2, 1 NAND2, 1 buffer (x4)
+     - ``!(cmd_valid & !cmd_write & hit of CLIP_COUNT)``, driven to cluster 16
+   * - ``clip_done``
+     - 16 (between the register file and ``clip_count_valid``)
+     - 1 dfrtp, 2 NAND2, 1 buffer (x4)
+     - ``clip_count_valid | clip_done & !strobe``, and its copy driven to cluster 1
    * - ``STATUS`` bit 5
      - 1
      - 1 AOI21, 1 NOR2
@@ -1251,22 +1255,37 @@ nearest to the logic that each part connects to:
      - 19 (beside ``starting``)
      - 1 inverter, 1 NAND2, 1 buffer (x4)
      - ``starting`` or the first cycle of a clip pass
-   * - restart drivers
+   * - repeater
+     - 18 (halfway to the count)
+     - 1 buffer (x4)
+     - the restart to 12 inputs of the count's old clear
+   * - restart's complement
      - 16 (beside the count)
-     - 1 buffer (x4), 1 inverter (x4)
-     - the restart and its complement to the 19 inputs of the count's old clear
+     - 1 inverter (x4)
+     - to the other 7 inputs
+
+Each net between two clusters is driven by a buffer or inverter of drive 4,
+and the restart, 600 um from cluster 19 to the count, by two in turn: from a
+flip-flop's or a gate's own output such a net broke the 0.75 ns slew limit
+at ss, and so did the restart from one buffer (sign-off ``electrical``, in
+trials before run 16).
 
 The 19 inputs of the count's old clear move from the tree of ``starting`` to
 the restart. One inverter of that tree (``rebuffer6611``) is left without a
 load; it stays in place with its input on cluster 16's tie. Every input of a
 used spare is taken off its cluster's tie, and no input is left open.
-``clip_done`` is clocked from ``clknet_leaf_313_clk_tap``, a leaf of the
-ungated ``clk`` tree that clocks registers of the register file 106 um away,
-and reset by ``net19222``, a branch of the core reset that resets the
-register file. ``clip_pass_q`` takes ``step_clip``'s own leaf
-(``clknet_leaf_828_clk_tap``) and reset (``net19039``), so that the one-cycle
-copy sees the same clock edge. Each adds one flip-flop clock pin (about
-1.7 fF) and its wire to the leaf.
+``clip_done`` is clocked from ``clknet_leaf_398_clk_tap``, a leaf of the
+ungated ``clk`` tree whose nearest sink is 11 um away, and reset by
+``net19229``, a branch of the core reset beside it. It sits on cluster 16
+rather than on cluster 1 at the register file because the ungated leaves
+there lie over 100 um from the spares: on ``clknet_leaf_313_clk_tap`` the
+extra wire took the clock slew at the leaf's sinks to 154.7 ps at tt, over
+the 150 ps limit (sign-off ``clocks``, in a trial before run 16).
+``clip_pass_q`` takes ``step_clip``'s own leaf (``clknet_leaf_828_clk_tap``,
+driven by a ``clkbuf_16``) and reset (``net19039``), so that the one-cycle copy
+sees the same clock edge. Each leaf gains one flip-flop clock pin (about
+1.7 fF) and its wire: 14 um on ``clknet_leaf_398_clk_tap`` and 135 um on
+``clknet_leaf_828_clk_tap`` (``make metal-report`` layout of run 16).
 
 Neither new flip-flop is on a scan chain: the spares are plain ``dfrtp``
 cells, and a metal change cannot stitch them. The eight chains shift as in

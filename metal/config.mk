@@ -7,7 +7,7 @@ START_DIR = build/start
 START_FINAL = $(START_DIR)/build/$(DESIGN)_eco/final
 
 # Spare flip-flops of the patch, and the registers of the RTL that they stand for
-METAL_REGISTERS = spare_1_dfrtp_1_0=u_regs.clip_done spare_22_dfrtp_1_0=u_engine.u_sequencer.clip_pass_q
+METAL_REGISTERS = spare_16_dfrtp_1_0=u_regs.clip_done spare_22_dfrtp_1_0=u_engine.u_sequencer.clip_pass_q
 
 
 # Held nets within this distance (um) of a violation that the touched nets leave are routed again

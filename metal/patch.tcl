@@ -5,26 +5,34 @@
 # Nets named eco_* are new. The start's nets were found by scripts/eco_compare.py, as the nets
 # whose function the new RTL's synthesis needs where the changed registers' cones leave the start's.
 
-# STATUS.DONE in the register file, on cluster 1
+# STATUS.DONE: the read strobe on cluster 1 at the register file, the flip-flop on cluster 16
 # clip_done = clip_count_valid | (clip_done & !(cmd_valid & !cmd_write & hit CLIP_COUNT)).
 # _000903_ is !cmd_valid, _001391_ the decode of CLIP_COUNT's address, _000905_ !clip_count_valid.
+# The flip-flop takes clknet_leaf_398_clk_tap, 11 um away: at cluster 1 the nearest leaves lie
+# over 100 um off, and that much wire broke the clock slew limit at the leaf's sinks. net19229 is a
+# branch of the core reset beside it. A buffer (x4) drives each of the two nets between the
+# clusters, which a flip-flop's or a gate's own output could not drive within the slew limit.
 set patch_done {
-    spare_1_dfrtp_1_0   CLK      clknet_leaf_313_clk_tap
-    spare_1_dfrtp_1_0   RESET_B  net19222
-    spare_1_dfrtp_1_0   D        eco_clip_done_next
-    spare_1_dfrtp_1_0   Q        eco_clip_done
     spare_1_nor2_1_0    A        u_regs.cmd_write
     spare_1_nor2_1_0    B        _000903_
     spare_1_nor2_1_0    Y        eco_clip_take
     spare_1_nand2_1_0   A        eco_clip_take
     spare_1_nand2_1_0   B        _001391_
     spare_1_nand2_1_0   Y        eco_clip_read_n
-    spare_1_nand2_1_1   A        eco_clip_done
-    spare_1_nand2_1_1   B        eco_clip_read_n
-    spare_1_nand2_1_1   Y        eco_clip_keep_n
-    spare_1_nand2_1_2   A        _000905_
-    spare_1_nand2_1_2   B        eco_clip_keep_n
-    spare_1_nand2_1_2   Y        eco_clip_done_next
+    spare_1_buf_4_0     A        eco_clip_read_n
+    spare_1_buf_4_0     X        eco_clip_read_n_far
+    spare_16_dfrtp_1_0  CLK      clknet_leaf_398_clk_tap
+    spare_16_dfrtp_1_0  RESET_B  net19229
+    spare_16_dfrtp_1_0  D        eco_clip_done_next
+    spare_16_dfrtp_1_0  Q        eco_clip_done
+    spare_16_nand2_1_0  A        eco_clip_done
+    spare_16_nand2_1_0  B        eco_clip_read_n_far
+    spare_16_nand2_1_0  Y        eco_clip_keep_n
+    spare_16_nand2_1_1  A        _000905_
+    spare_16_nand2_1_1  B        eco_clip_keep_n
+    spare_16_nand2_1_1  Y        eco_clip_done_next
+    spare_16_buf_4_0    A        eco_clip_done
+    spare_16_buf_4_0    X        eco_clip_done_far
 }
 
 # STATUS bit 5 on the read data, on cluster 1
@@ -33,7 +41,7 @@ set patch_done {
 # _002486_), which the buffer to the response flop's hold mux takes.
 set patch_status {
     spare_1_a21oi_1_0   A1       net11717
-    spare_1_a21oi_1_0   A2       eco_clip_done
+    spare_1_a21oi_1_0   A2       eco_clip_done_far
     spare_1_a21oi_1_0   B1       _002486_
     spare_1_a21oi_1_0   Y        eco_status_bit5_n
     spare_1_nor2_1_1    A        _002484_
@@ -43,7 +51,8 @@ set patch_status {
 }
 
 # Count restart in the sequencer: the clip pass's first cycle on cluster 22 beside step_clip, the
-# restart on cluster 19 beside starting, and its drivers on cluster 16 beside the count
+# restart on cluster 19 beside starting, a repeater on cluster 18 halfway to the count, which
+# drives the count's restart inputs, and the complement on cluster 16 beside the count
 # restart = starting | (step_clip & !clip_pass_q); _000910_ is !starting. The new flip-flop takes
 # step_clip's own clock leaf and reset net.
 set patch_restart {
@@ -65,9 +74,9 @@ set patch_restart {
     spare_19_nand2_1_0  Y        eco_count_restart_local
     spare_19_buf_4_0    A        eco_count_restart_local
     spare_19_buf_4_0    X        eco_count_restart_far
-    spare_16_buf_4_0    A        eco_count_restart_far
-    spare_16_buf_4_0    X        eco_count_restart
-    spare_16_inv_4_0    A        eco_count_restart_far
+    spare_18_buf_4_0    A        eco_count_restart_far
+    spare_18_buf_4_0    X        eco_count_restart
+    spare_16_inv_4_0    A        eco_count_restart
     spare_16_inv_4_0    Y        eco_count_restart_n
 }
 

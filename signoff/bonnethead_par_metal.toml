@@ -19,8 +19,8 @@ gds = "build/bonnethead_par_metal/final/bonnethead_par.gds"
 start = "build/start/build/bonnethead_par_eco/final/bonnethead_par.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5"]
-except = ["spare_1_dfrtp_1_0", "spare_22_dfrtp_1_0"]
-reason = "the two spare flip-flops that the patch uses (clip_done in the register file and clip_pass_q in the sequencer) join the clock tree as new sinks, on the clk leaves clknet_leaf_313_clk_tap beside the first and clknet_leaf_828_clk_tap, which clocks step_clip, for the second"
+except = ["spare_16_dfrtp_1_0", "spare_22_dfrtp_1_0"]
+reason = "the two spare flip-flops that the patch uses (clip_done in the register file and clip_pass_q in the sequencer) join the clock tree as new sinks, on the clk leaves clknet_leaf_398_clk_tap beside the first and clknet_leaf_828_clk_tap, which clocks step_clip, for the second"
 
 # Workload power at tt_025C_1v80, SRAMs counted as at 1.0: 10% below the 304.3 mW of release 1.0
 [[goal]]
