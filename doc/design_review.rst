@@ -340,7 +340,7 @@ findings and what became of them:
        reuses, the clusters, clock leaves and resets; the sentence now says
        that one ``STATUS`` bit is used.
      - ``make compare-cones``, ``make compare-cones-metal`` and the metal
-       revision's sign-off (``equiv``, ``rtl``, ``frozen``), run 16.
+       revision's sign-off (``equiv``, ``rtl``, ``frozen``), run 17.
    * - M3
      - The count restarts on each rising edge of ``step_clip``; a gap in
        ``step_clip`` within a pass would restart it mid-pass and lose counts.
@@ -419,7 +419,7 @@ findings and what became of them:
      - minor
      - *Metal revision* gives the start, the sign-off configuration and the
        scan coverage lost on the two new flip-flops.
-     - Run 16: the metal revision's sign-off and own checks, scan shift
+     - Runs 16 and 17: the metal revision's own checks and sign-off, scan shift
        through all eight chains.
    * - M12
      - Software written for 1.2 that compares ``STATUS`` as a whole word

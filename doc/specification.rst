@@ -1190,10 +1190,11 @@ flag of the issued step (``step_clip``) for one cycle, and the count restarts
 in the cycle where ``step_clip`` is high and ``clip_pass_q`` is low, as well as
 at the symbol's start. ``step_clip`` is high in every cycle of a clip pass,
 gaps in the issued steps included, because it is decoded from the pass and
-direction registers alone, so each clip pass restarts the count once. The symbol's last clip pass is that of iteration
-``ITER - 1``. The passes of the final inverse transform clip nothing, so at the
-end of the drain the count holds the last clip pass's samples. With ``ITER`` =
-0 there is no clip pass, and the count stays at the 0 of the start.
+direction registers alone, so each clip pass restarts the count once. The
+symbol's last clip pass is that of iteration ``ITER - 1``. The passes of the
+final inverse transform clip nothing, so at the end of the drain the count
+holds the last clip pass's samples. With ``ITER`` = 0 there is no clip pass,
+and the count stays at the 0 of the start.
 
 The first clipped result of a clip pass reaches the count 15 cycles (``L``)
 after the pass's first step, and the previous clip pass ended eleven passes
@@ -1285,7 +1286,7 @@ the 150 ps limit (sign-off ``clocks``, in a trial before run 16).
 driven by a ``clkbuf_16``) and reset (``net19039``), so that the one-cycle copy
 sees the same clock edge. Each leaf gains one flip-flop clock pin (about
 1.7 fF) and its wire: 14 um on ``clknet_leaf_398_clk_tap`` and 135 um on
-``clknet_leaf_828_clk_tap`` (``make metal-report`` layout of run 16).
+``clknet_leaf_828_clk_tap`` (wire lengths of run 16's layout).
 
 Neither new flip-flop is on a scan chain: the spares are plain ``dfrtp``
 cells, and a metal change cannot stitch them. The eight chains shift as in
@@ -1332,6 +1333,8 @@ layers (every cell, fill and tap, in its place), the pins, their order, the
 outline and the clock tree, with the two spare flip-flops excepted as new
 clock sinks, and met5. ``files.synth`` is the synthesis of this tree's RTL.
 The limits are the I/O revision's. The own checks run on its layout as on the
-I/O revision's, and ``make metal-report`` counts the rerouted nets, the wire
-and the fill against the start.
+I/O revision's, ``make metal-report`` counts the rerouted nets, the wire and
+the fill against the start, and ``make metal-mutants`` runs the testbench's
+``clip_count`` run on eleven mutants of the new lines, each of which it must
+catch. The figures of the release are in the run record of runs 16 to 18.
 

@@ -179,3 +179,33 @@ decided something has a record beside this table.
      - 0
      - run 14's layouts
      - ``14_release_12.rst``
+   * - 16
+     - 1c855e6
+     - release 1.3 (metal revision): make signoff from a clean checkout; start rebuilt, DEF digest equal to 1.2's; own checks 26 passed; sign-off stopped after gatesim failed on a fault of the new test
+     - +0.440
+     - 0
+     - +0.102 (ff)
+     - 0
+     - 0
+     - 991,560
+     - ``16_release_13.rst``
+   * - 17
+     - 915398d
+     - release 1.3: sign-off with --record on run 16's layouts, the test fixed, SIGNOFF PASS, 44 min
+     - +0.440
+     - 0
+     - +0.102 (ff)
+     - 0
+     - 0
+     - run 16's layout
+     - ``16_release_13.rst``
+   * - 18
+     - e564372
+     - release 1.3: sign-off with --release on run 16's layouts, SIGNOFF PASS, record 16 of 16, 47 min
+     - +0.440
+     - 0
+     - +0.102 (ff)
+     - 0
+     - 0
+     - run 16's layout
+     - ``16_release_13.rst``
