@@ -811,6 +811,162 @@ margin on its own, so release 1.1 counts on the repair change as well. Run 10
 measured 273.7 mW with the gating alone and 269.0 mW with the margin cut to
 0.3 ns.
 
+Area
+----
+
+At release 1.2 the base held 990,172 um2 of standard cells (taps, decap and
+fill aside) for 84,461 synthesized cells of 714,858 um2: the layout added 38.5%
+to what synthesis built. ``make area-table`` counts a base layout's cells by
+cause (``scripts/area_table.py``). It compares the final layout with the
+synthesized netlist, so that a kept cell counts at its synthesized size and
+each later change counts on its own row, and it stops unless the rows add up
+to the layout's own total. Combinational cells of the flat netlist get the
+unit of the nearest register, macro or output port that they drive. With
+``AREA_BUILD`` it counts another build, such as release 1.2 rebuilt from its
+commit (run 19).
+
+.. list-table:: Release 1.2 base, run 19 (um2)
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area
+   * - synthesized logic kept, at its synthesized size
+     - 67,565
+     - 584,154
+   * - of which the eight lanes
+     - 42,892
+     - 320,651
+   * - scan flip-flops in place of plain ones
+     - (10,407)
+     - +65,154
+   * - sizing of kept cells, up and down
+     - (10,872)
+     - +14,165
+   * - clock tree, clock gates and ties
+     - 1,487
+     - 21,061
+   * - slew, capacitance and fanout repair
+     - 1,131
+     - 7,117
+   * - setup repair buffers
+     - 19,067
+     - 115,792
+   * - hold repair
+     - 118
+     - 491
+   * - port buffers
+     - 125
+     - 898
+   * - antenna buffers and diodes
+     - 188
+     - 1,278
+   * - rebuilt cones, as built (in place of 16,867 synthesized cells of 130,190)
+     - 31,163
+     - 174,107
+   * - spare clusters
+     - 918
+     - 5,956
+   * - total
+     - 121,762
+     - 990,172
+
+Setup buffers
+~~~~~~~~~~~~~
+
+The setup buffers were placed by the timing-driven global placement, before
+the clock tree: the placement stage already holds 19,558 of them (107,868
+um2), and the later repairs took out about as many as they put in (5,260 out
+and 4,845 in at the tree, 722 out and 3,188 in on the global routes). They
+sit in 10,845 trees of the repair's buffers. By span, 20,000 um2 lie in trees
+under 100 um, 25,500 in trees of 100 to 300 um, 44,100 in trees of 300 to
+1,000 um and 33,300 in longer ones, and by sinks 59,000 um2 lie in trees of
+one to four sinks. The lanes' own nets hold 43,300 um2, the address
+generator's 8,400 and the nets between banks and macros 12,500. The largest
+tree is ``scan_en`` (1,002 buffers, 6,300 um2). Most roots are weak drivers:
+scan flip-flops of drive 1 and AOI gates of drive 1, whose loads and wires the
+first, rough placement stretched. A placement without those buffers got them
+back as slew and capacitance repair (52,000 to 76,000 um2, run 20).
+
+Rebuilt cones
+~~~~~~~~~~~~~
+
+The repair rebuilt 31,163 cells (174,107 um2) in place of 16,867 synthesized
+cells (130,190 um2), 94% of it in the lanes, so the rebuilt logic cost 43,917
+um2 more than synthesis had built. The deepest chains of rebuilt cells (over
+32 on one path, at 84 endpoints) are the lanes' products and squares. At
+placement, before any cone was rebuilt, 96% of that area drives endpoints
+with 0.3 ns of setup slack or more: the repair sizes and rebuilds all cells
+together, mostly on paths that met.
+
+Synthesis met the clock by its own estimate of the layout with 0.12 ns to
+spare, and the placed netlist then missed it by 0.31 ns behind the tree and
+by 0.89 ns on the global routes, before each repair.
+
+Repair margin
+~~~~~~~~~~~~~
+
+The routing stage was asked for 0.3 ns of setup in hand, and the repair itself
+aims up to 1% of the period further. From -0.89 ns on 292 endpoints it went
+to +0.38 ns, resized 31,740 cells, rebuilt 11,467 cones and added 3,188
+buffers, 57,000 um2 in all (1.3% of the design with its macros). The base
+then ended at +0.440 ns at ss in sign-off.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Each idea was judged on a whole layout of the flow, which routes this block
+in two to three minutes, with the table run on the result (run 20). The
+figures repeat exactly at a fixed thread count, but a change anywhere draws
+the repair anew, and repeated draws of one setting spread by about 10,000
+um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - fix
+     - expected
+     - measured (run 20)
+   * - synthesis plans the lanes' arithmetic for wires that the layout does
+       not give, and the repair rebuilds it larger
+     - synthesis plans ``clk`` with 1.0 ns of setup uncertainty, the miss
+       that the placed netlist showed (``constraints/bonnethead_par.synth.sdc``)
+     - fewer rebuilt cones, for more synthesized area
+     - 986,965 to 971,872 um2 (synthesized cells +41,191, rebuilt cells
+       162,532 to 60,364)
+   * - the repair rebuilds cones larger than synthesis made them
+     - the repair runs at high effort, which rebuilds them smaller and places
+       again around the new logic
+     - the rebuilt cones' net cost (+43,917 um2) turned around
+     - 956,998 to 927,254 um2, and 921,669 um2 in a second draw, whose
+       rebuilt cones took 42,052 um2 less than the cells they replaced
+   * - the routing stage keeps 0.3 ns in hand, which sign-off does not need
+     - 0.1 ns, with the SRAM read paths' slack covering the estimates'
+       optimistic tail (*Timing repair*)
+     - the routing stage's repair area, up to 57,000 um2
+     - 971,872 to 944,940 um2
+   * - the routing stage's repair resizes all cells together, mostly on paths
+       that met
+     - the routing stage changes the cells of failing paths alone
+     - the routing stage's area, 5,000 to 23,000 um2 in the trials
+     - 2,220 um2 added at routing, against 5,074
+
+Scan (+65,154 um2) is the price of the eight chains and stays. The spare
+clusters keep release 1.2's mix and count. Three attempts at the placement's
+buffers left them as they are: placement without timing (1,002,097 um2),
+placement without its buffering passes (968,533 and 942,838 um2, with the
+slew repair's buffers in their place) or with its second pass alone (934,472
+and 938,890 um2), and a denser placement (963,423 um2 at
+a target density of 0.75, within the spread of the draws). A larger cluster
+size for the clock tree's leaves gave more clock area, not less.
+
+The target is at most 911,000 um2 in the base with the spares in, 8% below
+release 1.2. The fixes above add up to about 920,000 um2 in the trials, short
+of it by some 9,000 um2 (1%). What is left above the target lies in the
+placement's buffers for weak drivers and in scan, which the attempts above did
+not reduce.
+
 Floorplan
 ---------
 
