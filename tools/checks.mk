@@ -3,7 +3,8 @@
 EQUIV_DIR = $(CHECKS_DIR)/equiv
 EQUIV_REF = $(EQUIV_DIR)/ref/$(DESIGN).v
 EQUIV_STAGES = $(EQUIV_DIR)/stages/ladder.txt
-EQUIV_WALL ?= 3600
+# A machine half as slow again needs about 4,100 s for the 2,725 s that the metal revision took here (run 19)
+EQUIV_WALL ?= 7200
 export EQUIV_WALL CHECK_THREADS
 
 # Synthesis again, with its inner stages as hints

@@ -37,6 +37,7 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+read_sdc $::env(SYNTH_SDC_FILE)
 
 synthesize
 report_results

@@ -11,6 +11,10 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 # Place and route, with OpenROAD's scripts
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+# Settings of the tool's own, sourced by placement, clock tree and routing
+export LAYOUT_SETTINGS = tools/layout_settings.tcl
+# Repair step of the routing stage, in the router's own options
+export ROUTE_REPAIR = tools/route_repair.tcl
 # Repair step of the I/O ECO, in the router's own options
 export ECO_REPAIR = tools/eco_repair.tcl
 
@@ -19,5 +23,3 @@ SIM = poppy
 export SIM_RUN = poppy sim --threads 2 --build-threads 2
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 EQUIV = eqcheck
-# Detailed route of the metal revision, in the router's own options
-export METAL_ROUTE = tools/metal_route.tcl
