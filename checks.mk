@@ -8,12 +8,8 @@ LAST_DB = $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 CHECK_NETLIST = $(CHECKS_DIR)/netlist/$(DESIGN).v
 EQUIV_NETLIST = $(CHECKS_DIR)/netlist/$(DESIGN).equiv.v
 SCAN_OUTPUTS = scan_out*
-# The scan chains are stitched at placement, and the ECO and metal revisions keep the base's
-ifeq ($(REVISION),metal)
-SCAN_REPORT = $(START_DIR)/build/$(DESIGN)/place/place.log
-else
+# The scan chains are stitched at placement, and the ECO revision keeps the base's
 SCAN_REPORT = $(BASE_BUILD)/place/place.log
-endif
 export CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 .PHONY: netlist equiv test-equiv scan-check test-scan-check xcheck xcheck-netlist test-xcheck-netlist

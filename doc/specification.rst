@@ -1155,10 +1155,12 @@ the banks, the intake's write logic and the twiddle load, about 2,000 cells in
 all, which with clusters in the centre band alone would lie up to 1.6 mm from
 one. The other 20 sites
 follow the logic: they are the centres of a k-means clustering (Manhattan
-distance) of the logic cells of the release 1.1 base layout, which puts them
-through the lanes, the crossbars, the twiddle unit and the sequencer, each
-serving 2,650 to 8,600 cells of the centre band. ``scripts/spare_sites.py``
-draws all 34 from that layout and writes them into the layout settings.
+distance) of the logic cells of a base layout of the release 1.4 outline
+(run 20), which puts them through the lanes, the crossbars, the twiddle unit
+and the sequencer. ``scripts/spare_sites.py`` draws all 34 from that layout,
+keeps the best of eight random starts by the reach of 95% of the cells, and
+writes them into the layout settings. Release 1.2's sites came the same way
+from the release 1.1 layout.
 
 No site lies east of the last macro column: the east channel stays free for
 the I/O revision, as the Floorplan section sets.
@@ -1179,12 +1181,12 @@ the I/O revision, as the Floorplan section sets.
      - (450, 60), (1,150, 60), (2,400, 60), (3,600, 60), (4,700, 60)
      - south channel, output pins at 4,700
    * - 14 to 23
-     - (750, 900), (930, 990), (950, 760), (1,320, 950), (1,350, 670),
-       (1,550, 700), (1,740, 920), (1,850, 620), (1,980, 790), (2,030, 1,010)
+     - (680, 920), (860, 810), (890, 990), (1,320, 650), (1,320, 920),
+       (1,560, 710), (1,720, 970), (1,860, 660), (2,030, 860), (2,230, 640)
      - centre band, west half: intake's read side, sequencer, twiddle unit, first lanes
    * - 24 to 33
-     - (2,270, 650), (2,350, 870), (2,520, 640), (2,690, 910), (2,920, 670),
-       (2,990, 970), (3,250, 900), (3,300, 650), (3,580, 960), (3,640, 670)
+     - (2,350, 930), (2,610, 710), (2,750, 950), (2,910, 660), (3,060, 930),
+       (3,190, 680), (3,370, 940), (3,470, 650), (3,660, 880), (3,720, 650)
      - centre band, east half: lanes, crossbars, address generation, bank requests
 
 The reach of a cluster is the Manhattan distance from a logic cell to the

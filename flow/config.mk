@@ -32,9 +32,9 @@ export DONT_USE_CELLS = \
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) \
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 
-# Outline: core 5,143.7 x 1,607.5 um (3.2:1), 54% utilization, snapped to sites (0.46 um) and rows (2.72 um)
-export CORE_SITES = 11182
-export CORE_ROWS = 591
+# Outline: core 5,111.1 x 1,596.6 um (3.2:1), 54% utilization, snapped to sites (0.46 um) and rows (2.72 um)
+export CORE_SITES = 11111
+export CORE_ROWS = 587
 export CORE_MARGIN_X = 10.12
 export CORE_MARGIN_Y = 10.88
 
@@ -72,7 +72,7 @@ export PDN_MET5_PITCH = 54.4
 # Spare cells (specification, section Spare cells), inserted after global placement
 # Each cluster holds one tie cell, whose low output ties every spare input but the diodes', and
 # this mix. The sites are in um of the die, named ones first; the generated lines below come from
-# scripts/spare_sites.py, run on the release 1.1 base layout.
+# scripts/spare_sites.py, run on a base layout of this outline (release 1.4, run 20).
 export SPARE_TIE = sky130_fd_sc_hd__conb_1
 export SPARE_MIX = \
     sky130_fd_sc_hd__dfrtp_1 2 \
@@ -103,26 +103,26 @@ export SPARE_SITES = \
     2400 60 \
     3600 60 \
     4700 60 \
-    750 900 \
-    930 990 \
-    950 760 \
-    1320 950 \
-    1350 670 \
-    1550 700 \
-    1740 920 \
-    1850 620 \
-    1980 790 \
-    2030 1010 \
-    2270 650 \
-    2350 870 \
-    2520 640 \
-    2690 910 \
-    2920 670 \
-    2990 970 \
-    3250 900 \
-    3300 650 \
-    3580 960 \
-    3640 670
+    680 920 \
+    860 810 \
+    890 990 \
+    1320 650 \
+    1320 920 \
+    1560 710 \
+    1720 970 \
+    1860 660 \
+    2030 860 \
+    2230 640 \
+    2350 930 \
+    2610 710 \
+    2750 950 \
+    2910 660 \
+    3060 930 \
+    3190 680 \
+    3370 940 \
+    3470 650 \
+    3660 880 \
+    3720 650
 # End of generated lines
 # Width of a cluster's rows before legalization, in um
 export SPARE_ROW_WIDTH = 24
@@ -145,7 +145,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # Clock tree: a trunk of inverters from the clk pin to a tap in the middle of the core
 export CTS_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
 export CTS_TRUNK_STAGES = 4
-export CTS_TAP_X = 2582
+export CTS_TAP_X = 2566
 export CTS_MACRO_BUFFER = sky130_fd_sc_hd__clkbuf_4
 
 # Global routing: capacity cut on met1 and met2
@@ -153,10 +153,11 @@ export CTS_MACRO_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export GRT_LAYER_ADJUSTMENTS = met1 0.1 met2 0.05 met3 0 met4 0
 
 # Setup kept in hand on global routes, for the estimates' optimism against sign-off's extraction
-# Against sign-off, the estimates are 0.1 ns pessimistic on average and at most 0.24 ns optimistic
-# (SRAM read paths). The flow's own extraction reads 0.17 ns worse than sign-off, and 0.3 keeps its
-# routed report positive as well (run 10).
-export ROUTE_SETUP_SLACK_MARGIN = 0.3
+# Against sign-off the estimates are 0.1 ns pessimistic on average, and the flow's own extraction
+# reads 0.17 ns worse than sign-off. Their optimistic tail (0.24 ns) lies on the SRAM read paths,
+# which keep over a nanosecond of slack. The 0.3 ns of release 1.2 left the base at +0.44 ns in
+# sign-off, with repair buffers bought for the difference.
+export ROUTE_SETUP_SLACK_MARGIN = 0.1
 
 # Antenna diodes, and the margin kept below the ratios
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2

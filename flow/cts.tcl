@@ -1,6 +1,7 @@
 # Clock tree
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(LAYOUT_SETTINGS)
 set reports $::env(RESULTS_DIR)
 file mkdir $reports
 

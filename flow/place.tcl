@@ -1,6 +1,7 @@
 # Placement
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(LAYOUT_SETTINGS)
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/spares.tcl
 set reports $::env(RESULTS_DIR)

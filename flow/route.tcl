@@ -3,6 +3,7 @@
 # Set the port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(LAYOUT_SETTINGS)
 set reports $::env(RESULTS_DIR)
 file mkdir $reports
 set_propagated_clock [all_clocks]
@@ -27,9 +28,7 @@ report_stage_timing global
 
 # Repair on the global routes, and route the changes
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(ROUTE_REPAIR)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

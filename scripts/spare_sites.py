@@ -7,7 +7,7 @@ centre band, and five sites in each macro channel, at the intake's and output st
 The rest are the centres of a k-means clustering (Manhattan distance, medians) of the logic cells,
 so that they follow the logic. Sites that fall on a macro or its halo move to the nearest edge.
 
-Needs numpy. The release 1.2 plan was drawn from the release 1.1 base layout:
+Needs numpy. The release 1.4 plan was drawn from a base layout of its outline:
     scripts/spare_sites.py build/bonnethead_par/final/bonnethead_par.def
 """
 
@@ -28,6 +28,8 @@ NAMED_SITES = [
 FREE_SITES = 20
 ITERATIONS = 40
 SEED = 1
+# K-means from one random start can settle with sites bunched in the middle: keep the best of several
+STARTS = 8
 HALO_UM = 6.0
 CLEARANCE_UM = 10.0
 PHYSICAL = ("tapvpwrvgnd", "decap", "fill_", "diode")
@@ -62,14 +64,8 @@ def off_macros(site, macros, width, height):
     return site
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("def_file")
-    parser.add_argument("--macro-size", nargs=2, type=float, default=(683.1, 416.5), help="um")
-    args = parser.parse_args()
-    cells, macros = read_layout(args.def_file)
-    named = np.array(NAMED_SITES, dtype=float)
-    rng = np.random.default_rng(SEED)
+def cluster(cells, named, macros, macro_size, seed):
+    rng = np.random.default_rng(seed)
     free = cells[rng.choice(len(cells), FREE_SITES, replace=False)].astype(float)
     for _ in range(ITERATIONS):
         sites = np.vstack([named, free])
@@ -78,13 +74,32 @@ def main():
             members = cells[nearest == len(named) + k]
             if len(members):
                 free[k] = np.median(members, 0)
-        free = np.array([off_macros(site, macros, *args.macro_size) for site in free])
+        free = np.array([off_macros(site, macros, *macro_size) for site in free])
+
     # Named sites first, then the free ones from west to east
     sites = [(round(x, -1), round(y, -1)) for x, y in named.tolist()]
     sites += sorted((round(x, -1), round(y, -1)) for x, y in free.tolist())
     distance = np.min(np.stack([np.abs(cells[:, 0] - x) + np.abs(cells[:, 1] - y) for x, y in sites]), 0)
+    return sites, distance
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--macro-size", nargs=2, type=float, default=(683.1, 416.5), help="um")
+    args = parser.parse_args()
+    cells, macros = read_layout(args.def_file)
+    named = np.array(NAMED_SITES, dtype=float)
+    best = None
+    for start in range(STARTS):
+        sites, distance = cluster(cells, named, macros, args.macro_size, SEED + start)
+        reach = np.percentile(distance, 95)
+        print(f"# start {start}: 95% within {reach:.0f} um, {distance.max():.0f} um at most", file=sys.stderr)
+        if best is None or reach < best[0]:
+            best = (reach, sites, distance)
+    reach, sites, distance = best
     print(f"# {len(sites)} sites, {len(cells)} logic cells: reach {distance.max():.0f} um at most, "
-          f"95% within {np.percentile(distance, 95):.0f} um", file=sys.stderr)
+          f"95% within {reach:.0f} um", file=sys.stderr)
     print("export SPARE_SITES = \\")
     lines = [f"    {x:.0f} {y:.0f}" for x, y in sites]
     print(" \\\n".join(lines))
