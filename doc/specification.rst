@@ -774,6 +774,13 @@ and the margin is cut to 0.3 ns, which covers their optimistic tail and keeps
 the flow's own routed report positive. The recovered area must keep the
 outline's 54% within 0.5 points, or else the outline is derived again at 3.2:1.
 
+Release 1.4 cuts the margin to 0.1 ns (section Area). The optimistic tail lies
+on the SRAM read paths, which keep about 1.8 ns of setup at ss, so the margin
+need only cover the average, and the flow's own routed report may then read a
+little below sign-off's figure. The routing stage's repair changes the cells of
+failing paths alone, and the repair of every stage runs at the tool's high
+effort.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -970,10 +977,13 @@ not reduce.
 Floorplan
 ---------
 
-The core is 5,143.7 x 1,607.5 um (11,182 sites by 591 rows, 3.2:1), with the
+The core is 5,111.1 x 1,596.6 um (11,111 sites by 587 rows, 3.2:1), with the
 long side east-west, and the die adds a margin of 10.12 um east and west and
-10.88 um north and south (5,164.0 x 1,629.3 um, 8,413,400 um2). The outline was
-set at RTL freeze for 54% utilization of cells, taps and macros over the core.
+10.88 um north and south (5,131.3 x 1,618.4 um, 8,304,496 um2). The outline is
+set for 54% utilization of cells, taps and macros over the core. Release 1.4
+derived it again from the area that the section Area recovered. Releases 1.0
+to 1.3 had a core of 5,143.7 x 1,607.5 um (11,182 sites by 591 rows) and a die
+of 8,413,537 um2.
 
 .. list-table::
    :header-rows: 1
@@ -982,19 +992,19 @@ set at RTL freeze for 54% utilization of cells, taps and macros over the core.
      - height (um)
      - contents
    * - north channel
-     - 110
+     - 110 (109.4 as placed)
      - mapper pins and port flops, intake write logic, write registers of B0 to B3
    * - north macro row, mirrored (MX)
      - 416.5
      - I0, I1, B0, B1, B2, B3
    * - centre band
-     - 554 (549.5 as placed)
+     - 544 (542.6 as placed)
      - capture registers, crossbars, lanes, twiddle unit, carrier table, sequencer
    * - south macro row (R0)
      - 416.5
      - T0, T1, B4, B5, B6, B7
    * - south channel
-     - 110
+     - 110 (111.6 as placed)
      - write registers of B4 to B7, twiddle load
 
 A west zone of 360 um holds the APB slave, the registers, the crossings, the
@@ -1006,21 +1016,24 @@ east end of the south edge. The orientations turn every ``dout1`` edge toward
 the centre band.
 
 The widths add up to 360 + 6 x 683.1 + 5 x 100 = 4,958.6 um before the east
-channel, so the core leaves 185.1 um there. Its last 40 um (87 sites) are the
+channel, so the core leaves 152.5 um there (185.1 um before release 1.4). Its
+last 40 um (87 sites) are the
 east reserve: hard blockages fill every row of it between the taps, so that
 placement, repair and legalization leave it empty for the port flops and
 buffers of the I/O ECO, which removes them. The heights add up to
 2 x 110 + 2 x 416.5 = 1,053.1 um besides the centre band, which gets the
-remaining 554.4 um. Each macro's top edge is snapped to 0.8 um above a multiple
-of 6.9 um, which routed clean, so the channels come out at 113.4 and 111.6 um and
-the centre band at 549.5 um.
+remaining 543.6 um. Each macro's top edge is snapped to 0.8 um above a multiple
+of 6.9 um, which routed clean, so the channels come out at 109.4 and 111.6 um and
+the centre band at 542.6 um.
 
-The macros take 3,414,462 um2. The routed cells and taps of the frozen RTL
-take about 1,033,000 um2 (run 05), decap and fill aside, so the cells, taps
-and macros take about 4,448,000 um2, which is 53.8% of the core. The floorplan
+The macros take 3,414,462 um2. With about 920,000 um2 of routed cells (run
+20) and taps at 0.94% of the core, the cells, taps and macros need a core of
+about 8,170,000 um2 at 54%, which at 3.2:1 is 5,113 x 1,598 um; snapped to
+sites and rows that is the core above. The first layout of this outline holds
+927,764 um2 of cells and 76,777 of taps, 54.15% of the core. The floorplan
 check holds the final layout to 54% within 0.5 points. One row of the outline
-is worth 0.09 points and closure moves the cell area by about 0.1 points from
-run to run, so the tolerance keeps the outline within a few rows of the target
+is worth 0.09 points, and the draws of the repair move the cell area by about
+0.1 points, so the tolerance keeps the outline within a few rows of the target
 while leaving room for the repair of a later run.
 
 Signals use met1 to met4. The grid has met1 rails, met4 straps and met5 straps
@@ -1043,7 +1056,7 @@ times as long as with plain fill in a window of the layout; over the whole
 layout, the change took the deck's time down by 16%.
 
 The ``clk`` pin is on the west edge. A trunk of four inverters carries the
-clock to a tap in the middle of the core (x = 2,582 um), and a balanced tree
+clock to a tap in the middle of the core (x = 2,566 um), and a balanced tree
 spreads from there.
 Insertion delay is at most 4.5 ns and skew at most 0.6 ns, at every register
 and macro clock pin.
@@ -1298,8 +1311,13 @@ credit return through one gate of the ``pop`` term and a buffer tree. At 5.1 ns
 this cone missed by 0.15 ns at the base's pins and by 1.33 ns at the east
 pins. The ECO repairs it by sizing, buffering and cloning gates only, and
 only on the cells of the links' paths (about 400 cells, registers and clock
-cells excluded), with a margin of 0.1 ns. New and resized cells are legalized
-with every other cell locked. The east reserve is opened for them.
+cells excluded), with a margin of 0.3 ns and at the tool's high effort. New
+and resized cells are legalized with every other cell locked. The east reserve
+is opened for them. At release 1.4 a margin of 0.1 ns at the default effort
+left the cone at -0.15 ns in the flow's own routed report and at +0.010 ns in
+sign-off, because the new tree's mean arrival, which the budgets count from,
+is 0.46 ns later than the read pointer's clock. With 0.3 ns at high effort the
+routed report reads +0.17 ns.
 
 The mapper inputs are registered in the intake before any decision, and
 ``map_ready`` comes straight from a register. At 4.2 ns the base already meets
