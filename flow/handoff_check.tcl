@@ -35,5 +35,15 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set report [sta::redirect_string_end]
 puts -nonewline $report
-if {[regexp -line {^.*\S.*$} $report line]} { fail "check_setup: $line" }
+
+# Let pass the spare flip-flops, whose clock pins are tied low, and nothing else
+set lines [lsearch -all -inline -regexp [split $report "\n"] {\S}]
+set unclocked [lsearch -all -inline -regexp $lines {^\s+\S+/CLK$}]
+set spares [lsearch -all -inline -regexp $unclocked {^\s+spare_\d+_dfrtp_\d+_\d+/CLK$}]
+if {[llength $spares] && [llength $spares] == [llength $unclocked]} {
+    set lines [lsearch -all -inline -not -regexp $lines {^\s+spare_\d+_dfrtp_\d+_\d+/CLK$}]
+    set lines [lsearch -all -inline -not -regexp $lines "There are [llength $spares] unclocked register/latch pins"]
+    puts "handoff_check: note: [llength $spares] unclocked register pins, all spare flip-flops' tied clock pins"
+}
+if {[llength $lines]} { fail "check_setup: [lindex $lines 0]" }
 puts "handoff_check: PASS: $sdc reads cleanly with $::env(LIB_FILE)"
