@@ -209,3 +209,23 @@ decided something has a record beside this table.
      - 0
      - run 16's layout
      - ``16_release_13.rst``
+   * - 19
+     - e564372
+     - release 1.3 in one call: make signoff from a clean checkout, own checks 26 passed, SIGNOFF PASS on the metal revision (32), 106 min
+     - +0.440
+     - 0
+     - +0.102 (ff)
+     - 0
+     - 0
+     - 991,560
+     - ``19_release_13_one_call.rst``
+   * - 20
+     - 5a79eda and changes
+     - 24 whole layouts of the base, each with one change of synthesis or layout settings, judged by area and the flow's own routed slack
+     - flow's own, -0.28 to +0.45
+     - not read
+     - not read
+     - not read
+     - not read
+     - 921,669 to 1,002,097
+     - ``20_area_trials.rst``
