@@ -429,3 +429,41 @@ findings and what became of them:
        release 1.3.
      - The testbench checks ``STATUS`` bit by bit against its shadow in
        every run.
+
+Release 1.4 findings
+--------------------
+
+Reading release 1.3 before the area work of release 1.4 gave three findings.
+Each is answered in 1.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Paths through the SRAMs are timed with the typical view and 10% more,
+       with nothing to say how far the arcs could grow at ss and ff.
+     - medium
+     - The integration notes give the kit's corner views of the sibling
+       macro, the factor at which the first path fails on the 1.4 layout, and
+       the factor the views make credible (about 2 at ss, 0.6 at ff).
+     - ``make sram-derate``: setup fails first at 5.01 times the typical
+       delay (``g_bank[0]``'s ``rdata1[0]``); hold fails at no factor down to 0.
+   * - A2
+     - The own equivalence proof of the metal revision used 2,709 s of its
+       3,600 s budget, so a slower machine would time it out.
+     - medium
+     - The budget is 7,200 s. On the 1.4 layouts the proof takes under a
+       minute, with the synthesis stages that guide it built from the same
+       netlist.
+     - Run 19 (2,725 s on 1.3) and run 21 (the 1.4 proofs).
+   * - A3
+     - ``make signoff`` of 1.3 was never seen to pass in one call.
+     - minor
+     - None needed.
+     - Run 19: own checks 26 passed and SIGNOFF PASS in one call, 106 minutes.

@@ -33,7 +33,10 @@ check could not prove what they feed (finding L1 of the design review, run 07).
 Release 1.3 changes the function of the register file for software, as a
 metal-only revision of the I/O ECO's base layers (*Metal revision*). It is the
 second change after the freeze, and its reason is the software's use of
-``CLIP_COUNT``.
+``CLIP_COUNT``. Release 1.4 keeps the RTL of release 1.3 and builds it into the
+base layers of both revisions, on an outline derived again from the area that
+the section *Area* recovers; the area table named no RTL cause, so the RTL is
+unchanged.
 
 Sizing
 ------
@@ -832,51 +835,87 @@ unit of the nearest register, macro or output port that they drive. With
 ``AREA_BUILD`` it counts another build, such as release 1.2 rebuilt from its
 commit (run 19).
 
-.. list-table:: Release 1.2 base, run 19 (um2)
+.. list-table:: Standard cells of the base by cause (um2): release 1.2 (run 19) and 1.4 (run 21)
    :header-rows: 1
 
    * - cause
-     - cells
-     - area
+     - 1.2 cells
+     - 1.2 area
+     - 1.4 cells
+     - 1.4 area
    * - synthesized logic kept, at its synthesized size
      - 67,565
      - 584,154
+     - 58,210
+     - 536,610
    * - of which the eight lanes
      - 42,892
      - 320,651
+     - 36,468
+     - 292,277
    * - scan flip-flops in place of plain ones
      - (10,407)
      - +65,154
+     - (10,409)
+     - +65,166
    * - sizing of kept cells, up and down
      - (10,872)
      - +14,165
+     - (11,117)
+     - +8,219
    * - clock tree, clock gates and ties
      - 1,487
      - 21,061
+     - 2,175
+     - 22,004
    * - slew, capacitance and fanout repair
      - 1,131
      - 7,117
+     - 1,200
+     - 8,011
    * - setup repair buffers
      - 19,067
      - 115,792
+     - 16,242
+     - 99,708
    * - hold repair
      - 118
      - 491
+     - 94
+     - 369
    * - port buffers
      - 125
      - 898
+     - 147
+     - 1,050
    * - antenna buffers and diodes
      - 188
      - 1,278
-   * - rebuilt cones, as built (in place of 16,867 synthesized cells of 130,190)
+     - 208
+     - 1,225
+   * - rebuilt cones, as built
      - 31,163
      - 174,107
+     - 32,034
+     - 179,446
+   * - the synthesized cells that they replaced (not added)
+     - (16,867)
+     - (130,190)
+     - (31,129)
+     - (218,925)
    * - spare clusters
+     - 918
+     - 5,956
      - 918
      - 5,956
    * - total
      - 121,762
      - 990,172
+     - 111,228
+     - 927,764
+
+Synthesis built 84,461 cells of 714,858 um2 at 1.2 and 89,368 cells of 756,049
+um2 at 1.4, where it plans for the layout's wires (below).
 
 Setup buffers
 ~~~~~~~~~~~~~
@@ -973,6 +1012,19 @@ release 1.2. The fixes above add up to about 920,000 um2 in the trials, short
 of it by some 9,000 um2 (1%). What is left above the target lies in the
 placement's buffers for weak drivers and in scan, which the attempts above did
 not reduce.
+
+Result
+~~~~~~
+
+Release 1.4's base holds 927,764 um2 of standard cells (run 21), 62,408 um2
+or 6.3% less than release 1.2, and 16,764 um2 (1.8%) above the target, which
+stays open. Against 1.2, the setup buffers fell by 16,084 um2, sizing by
+5,946, and the rebuilt cones now take 39,479 um2 less than the synthesized
+cells they replace, where at 1.2 they took 43,917 more; synthesis builds
+41,191 um2 more for it. The routing stage added 2,220 um2. What limits the
+figure is the placement's buffering of weak drivers over the first rough
+placement (99,708 um2), which four attempts of run 20 moved into other repairs
+without shrinking it, and scan (65,166 um2), which the eight chains need.
 
 Floorplan
 ---------
@@ -1384,133 +1436,15 @@ taken, unless that cycle loads a new count: the read then returns the previous
 count and ``DONE`` stays set. Both new flip-flops are reset by ``rst_n``
 through the core's reset synchronizer, like the registers beside them.
 
-The patch
-~~~~~~~~~
+Base layers from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The changed logic was found by synthesizing the new RTL with the project's
-script and comparing every register's next state with that of the start's
-routed netlist (``scripts/eco_compare.py``, by random simulation with
-262,144 vectors drawn at eight densities of ones). It finds 22 differences:
-the 18 bits of ``clip_count``, ``count_carry`` and bit 5 of the register
-file's response (``rsp_rdata[5]``) changed, and ``clip_pass_q`` and
-``clip_done`` are new. The same comparison names the start's nets that the
-new cones can reuse: the decodes of the ``CLIP_COUNT`` and ``STATUS``
-addresses, ``cmd_valid`` and ``clip_count_valid`` inverted, ``starting``
-inverted, and the block term of the read data. ``make compare-cones`` repeats
-it, and ``make compare-cones-metal`` compares the patched netlist with the
-synthesis, with the two spare flip-flops named as the registers they stand
-for, and finds no difference. The sign-off command's ``equiv`` proves the
-patched layout equal to the synthesis, and ``rtl`` to the RTL.
-
-The patch (``metal/patch.tcl``) uses 18 spare cells of five clusters, the
-nearest to the logic that each part connects to:
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - cluster
-     - cells
-     - function
-   * - read strobe of ``CLIP_COUNT``
-     - 1 (register file)
-     - 1 NOR2, 1 NAND2, 1 buffer (x4)
-     - ``!(cmd_valid & !cmd_write & hit of CLIP_COUNT)``, driven to cluster 16
-   * - ``clip_done``
-     - 16 (between the register file and ``clip_count_valid``)
-     - 1 dfrtp, 2 NAND2, 1 buffer (x4)
-     - ``clip_count_valid | clip_done & !strobe``, and its copy driven to cluster 1
-   * - ``STATUS`` bit 5
-     - 1
-     - 1 AOI21, 1 NOR2
-     - the read data's bit 5 or ``clip_done`` on a ``STATUS`` read, under the read data's block term
-   * - first cycle of a clip pass
-     - 22 (beside ``step_clip``)
-     - 1 dfrtp, 1 inverter, 1 NOR2, 1 buffer (x4)
-     - ``step_clip & !clip_pass_q``
-   * - restart
-     - 19 (beside ``starting``)
-     - 1 inverter, 1 NAND2, 1 buffer (x4)
-     - ``starting`` or the first cycle of a clip pass
-   * - repeater
-     - 18 (halfway to the count)
-     - 1 buffer (x4)
-     - the restart to 12 inputs of the count's old clear
-   * - restart's complement
-     - 16 (beside the count)
-     - 1 inverter (x4)
-     - to the other 7 inputs
-
-Each net between two clusters is driven by a buffer or inverter of drive 4,
-and the restart, 600 um from cluster 19 to the count, by two in turn: from a
-flip-flop's or a gate's own output such a net broke the 0.75 ns slew limit
-at ss, and so did the restart from one buffer (sign-off ``electrical``, in
-trials before run 16).
-
-The 19 inputs of the count's old clear move from the tree of ``starting`` to
-the restart. One inverter of that tree (``rebuffer6611``) is left without a
-load; it stays in place with its input on cluster 16's tie. Every input of a
-used spare is taken off its cluster's tie, and no input is left open.
-``clip_done`` is clocked from ``clknet_leaf_398_clk_tap``, a leaf of the
-ungated ``clk`` tree whose nearest sink is 11 um away, and reset by
-``net19229``, a branch of the core reset beside it. It sits on cluster 16
-rather than on cluster 1 at the register file because the ungated leaves
-there lie over 100 um from the spares: on ``clknet_leaf_313_clk_tap`` the
-extra wire took the clock slew at the leaf's sinks to 154.7 ps at tt, over
-the 150 ps limit (sign-off ``clocks``, in a trial before run 16).
-``clip_pass_q`` takes ``step_clip``'s own leaf (``clknet_leaf_828_clk_tap``,
-driven by a ``clkbuf_16``) and reset (``net19039``), so that the one-cycle copy
-sees the same clock edge. Each leaf gains one flip-flop clock pin (about
-1.7 fF) and its wire: 14 um on ``clknet_leaf_398_clk_tap`` and 135 um on
-``clknet_leaf_828_clk_tap`` (wire lengths of run 16's layout).
-
-Neither new flip-flop is on a scan chain: the spares are plain ``dfrtp``
-cells, and a metal change cannot stitch them. The eight chains shift as in
-release 1.2. Scan cannot set or observe ``clip_done`` and ``clip_pass_q``
-directly, so stuck-at faults on their outputs and on the nets that only
-they read (the restart pulse, the ``DONE`` update) are tested only through
-the count and ``rsp_rdata[5]``, which are on the chains, and the
-flip-flops' own faults not at all.
-
-The metal stage
-~~~~~~~~~~~~~~~
-
-``make metal`` rebuilds the start from release 1.2's commit (``make start``,
-which checks the I/O revision's DEF against the SHA-256 recorded at 1.2), and
-then works in a build folder of its own (``build/bonnethead_par_metal``) in
-four steps:
-
-#. ``metal/metal.tcl`` reads the start's final database, checks that each
-   spare it uses is still free, connects the patch, ties off the cells that
-   lose every load, takes the wires off every net that gained or lost a pin,
-   takes the fill off met1 to met4 and writes the patched layout.
-#. ``metal/route.tcl`` reads the patched layout into a session of its own in
-   which every other net is held: its wires become special wires of the same
-   shapes, which the router routes around and never moves. It routes the
-   touched nets globally and in detail, and cures antenna violations by
-   bridges to a higher layer, never by cells. Where a violation is left
-   because the held wires leave a spare's pins no way in, the held nets within
-   0.5 um of it are freed and routed again with the touched nets, the window
-   doubling each round.
-#. ``scripts/splice_routes.py`` puts the routes of the touched and freed nets
-   into the patched layout, and stops if a cell differs from the start.
-#. ``metal/finish.tcl`` fills met1 to met4 again with the kit's rules less
-   met5, checks placement and antennas, and saves the routed database.
-
-The final stage then writes the views and the GDS as for the I/O revision.
-Every other net keeps its wires exactly, and met5 keeps its straps and fill.
-
-How it is shown
-~~~~~~~~~~~~~~~
-
-The metal revision has its own sign-off configuration. Its ``[frozen]`` table
-starts from the I/O revision's final layout of release 1.2 and keeps the base
-layers (every cell, fill and tap, in its place), the pins, their order, the
-outline and the clock tree, with the two spare flip-flops excepted as new
-clock sinks, and met5. ``files.synth`` is the synthesis of this tree's RTL.
-The limits are the I/O revision's. The own checks run on its layout as on the
-I/O revision's, ``make metal-report`` counts the rerouted nets, the wire and
-the fill against the start, and ``make metal-mutants`` runs the testbench's
-``clip_count`` run on eleven mutants of the new lines, each of which it must
-catch. The figures of the release are in the run record of runs 16 to 18.
-
+Release 1.3 built this function from 18 spare cells in the metal layers of
+the I/O revision of release 1.2, with its two new flip-flops off the scan
+chains (commit ``e564372``, runs 16 to 19; the patch, its flow and its checks
+are described there). Release 1.4 is a full-mask revision and carries the
+function in the base layers of both revisions: ``clip_pass_q`` and
+``clip_done`` are ordinary registers of the synthesized netlist, scan
+flip-flops on the chains and sinks of the clock tree, and all 918 spare cells
+are free. ``make metal-mutants`` still runs the testbench's ``clip_count`` run
+on eleven mutants of the release 1.3 lines, each of which it must catch.
