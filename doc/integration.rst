@@ -6,13 +6,15 @@ exciter, in two revisions. The base revision sits between the subcarrier
 mapper to the north and the pulse-shaping upconverter to the south. The I/O
 ECO revision is the same design with the pulse-shaper link moved to the east
 edge, for the stepping that places the pulse shaper at the block's east end.
-Release 1.3 changes the I/O revision's function in the metal layers alone.
-This note gives what you need to place the block, connect it and time it at
-the chip level. Ports and registers are specified in the *Bonnethead-PAR
-interface* document. Every figure below comes from the sign-off of release
-1.2 (run 14, on the content of commit ``d344f31``) unless another release or
-run is named. Releases 1.0 (commit ``fea4c4d``), 1.0.1 (commit ``98691e7``)
-and 1.1 (commit ``7a76474``) have the same ports, pins, grid and budgets.
+Release 1.4 is a new full-mask revision of both: it carries the function that
+release 1.3 built in the metal layers of the I/O revision, and a smaller
+outline. This note gives what you need to place the block, connect it and
+time it at the chip level. Ports and registers are specified in the
+*Bonnethead-PAR interface* document. Every figure below is release 1.4's
+(run 21) unless another release or run is named. Releases 1.0 (commit
+``fea4c4d``), 1.0.1 (``98691e7``), 1.1 (``7a76474``), 1.2 (``110c2f5``) and
+1.3 (``e564372``) have the same ports, budgets and grid pitch on the larger
+outline given below.
 
 Views
 -----
@@ -58,11 +60,11 @@ Each file is read back in a plain timing session before it is kept.
 Pins
 ----
 
-The die is 5,164.0 x 1,629.3 um, with the long side east-west, and the core
-is 5,143.7 x 1,607.5 um. Releases 1.1 and 1.2 keep the outline of 1.0 (their
-utilization is 53.85% and 54.22% against 54.06%, inside the 0.5-point
-tolerance), so the chip's slot is unchanged. North and south pins are on met2 and west and east
-pins on met3, all on their layers' tracks. Coordinates are the pin centres.
+The die is 5,131.3 x 1,618.4 um, with the long side east-west, and the core
+is 5,111.1 x 1,596.6 um. Releases 1.0 to 1.3 had a die of 5,164.0 x 1,629.3
+um, so a chip that planned for them must take the smaller slot and the pin
+places below. North and south pins are on met2 and west and east pins on met3,
+all on their layers' tracks. Coordinates are the pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -73,20 +75,20 @@ pins on met3, all on their layers' tracks. Coordinates are the pin centres.
      - ECO revision
    * - north
      - mapper link (45 pins)
-     - x from 1,090.4 to 1,175.1 um, above the intake macros
+     - x from 1,045.4 to 1,114.4 um, above the intake macros
      - unchanged
    * - south
      - pulse-shaper link (35 pins)
-     - x from 4,744.7 to 4,776.0 um, at the east end
+     - x from 4,711.6 to 4,742.8 um, at the east end
      - none
    * - east
      - pulse-shaper link (35 pins)
      - none
-     - y from 621.2 to 713.7 um, 2.72 um apart
+     - y from 679.7 to 772.1 um, 2.72 um apart
    * - west
-     - ``clk`` (y = 824.5 um), ``pclk``, ``rst_n``, ``presetn``, APB (81
+     - ``clk`` (y = 819.1 um), ``pclk``, ``rst_n``, ``presetn``, APB (81
        pins), scan (17 pins) and ``test_mode``
-     - y from 553.9 to 1,077.5 um
+     - y from 196.2 to 1,072.0 um
      - unchanged
 
 The pulse-shaper pins lie in the order of their names read as text
@@ -102,40 +104,43 @@ Clocks and port budgets
 and reaches every register and SRAM clock pin through a balanced tree.
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. The
 ECO revision has the base's clock tree, cell for cell. Its mean arrival at ss
-is 0.2 ps later (3.8814 against 3.8812 ns), from the rerouted signal wires
-beside the tree, and its skew at ss is 0.425 ns against the base's 0.413 ns.
+is 0.7 ps earlier than the base's (3.9235 against 3.9242 ns), from the
+rerouted signal wires beside the tree.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` at the port registers, 1.1
      - ``clk`` at the port registers, 1.2
-     - ``clk`` latest pin and skew, 1.2
+     - ``clk`` at the port registers, 1.4
+     - ``clk`` latest pin and skew, 1.4
+     - ``pclk``, 1.4
    * - ss_100C_1v60
-     - 3.92 ns
      - 3.88 ns
-     - 4.28 and 0.41 ns
+     - 3.92 ns
+     - 4.27 and 0.33 ns
+     - 0.57 ns
    * - tt_025C_1v80
-     - 2.21 ns
      - 2.18 ns
-     - 2.33 and 0.23 ns
+     - 2.15 ns
+     - 2.34 and 0.20 ns
+     - 0.33 ns
    * - ff_n40C_1v95
-     - 1.47 ns
      - 1.46 ns
-     - 1.57 and 0.19 ns
+     - 1.43 ns
+     - 1.57 and 0.15 ns
+     - 0.23 ns
 
 The insertion that the neighbours must match is the mean arrival at the
-port registers, from the sign-off command. The latest pin and the skew cover
-every register and SRAM clock pin (``make clock-check``). In 1.0.1 the
-latest arrival at ss is 4.48 ns, at an SRAM's clock pin, with 0.38 ns of
-skew; in 1.1, with 27 clock gates, 4.33 ns with 0.56 ns of skew. In 1.2 the
-tree was built again around the spare cells: the latest pin at ss is a
-register at 4.28 ns, 225 ps inside the 4.5 ns limit, and the skew is 0.41 ns.
-The mean arrival at the port registers is 40 ps earlier than at 1.1 at ss (30
-and 10 ps at tt and ff), so a chip that balanced its tree to 1.1 must take the
-1.2 figures. ``pclk`` arrives at 0.49 ns at ss. The budgets count from the mean arrival, so the neighbours
-must see the same insertion delay as the block.
+port registers (``make handoff`` writes it into the hand-off constraints). The
+latest pin and the skew cover every register and SRAM clock pin (``make
+clock-check``, with 5% OCV on both ends, so the skew is a bound). Release 1.4
+built the tree again for the new outline: the mean arrival at ss is 40 ps
+later than at 1.2 and 30 ps earlier at tt and ff, so a chip balanced to 1.2
+must take the 1.4 figures. The budgets count from the mean arrival, so the
+neighbours must see the same insertion delay as the block. Earlier releases:
+in 1.0.1 the latest arrival at ss was 4.48 ns, at an SRAM's clock pin, with
+0.38 ns of skew; 1.1 had 4.33 ns with 0.56 ns, and 1.2 4.28 ns with 0.41 ns.
 
 .. list-table::
    :header-rows: 1
@@ -177,25 +182,31 @@ from met5. The ECO revision has the base's grid, strap for strap.
      - release 1.0.1, base and ECO
      - release 1.1, base and ECO (run 12)
      - release 1.2, base and ECO (run 14)
+     - release 1.4, base (run 21)
    * - power in the workload (testbench), tt_025C_1v80
      - 304.3 mW (SRAMs 119.4 mW)
      - 269.0 mW (SRAMs 119.4 mW)
      - 271.8 mW (SRAMs 119.4 mW)
+     - 260.1 mW (SRAMs 119.4 mW)
    * - current per rail
      - 169 mA at 1.8 V
      - 149 mA at 1.8 V
      - 151 mA at 1.8 V
+     - 145 mA at 1.8 V
    * - static drop, VDD
      - 0.80 mV (0.045%)
      - 0.80 mV (0.045%)
      - 0.80 mV (0.045%)
+     - 1.03 mV (0.06%)
    * - static drop, VSS
      - 1.21 mV (0.067%)
      - 1.21 mV (0.067%)
      - 1.21 mV (0.067%)
+     - 1.20 mV (0.07%)
 
 The drop sits at the SRAMs, whose 4 mW each is unchanged, so the power
-recovery in the logic leaves it where it was.
+recovery in the logic leaves it about where it was. On the smaller core of
+1.4 the drop on ``VDD`` is 0.23 mV higher, far inside the limit of 3%.
 
 The drop is the block's own, fed over all its met5 pin shapes as ideal
 sources. The specification's limit of 3% a rail holds for the block and the
@@ -221,8 +232,9 @@ Spare cells). Fourteen clusters sit at named sites: the west zone, the
 register file, the output stage, the east end of the centre band, and five
 in each macro channel, among them the intake's pins on the north edge and the
 pulse-shaper pins of the base on the south edge. The other twenty follow the
-logic through the centre band. None lies in the east channel. Every logic
-cell is within 800 um of a cluster, and 95% within 300 um; the map is
+logic through the centre band; release 1.4 drew them again for its outline.
+None lies in the east channel. Every logic cell is within 739 um of a
+cluster, and 95% within 237 um (the limits are 800 and 300 um); the map is
 ``doc/images/spares.png``.
 
 The spares' inputs are tied low by a tie cell in each cluster, their outputs
@@ -231,14 +243,12 @@ appear as cells named ``spare_*`` in the netlists and the GDS, and add their
 leakage to the power. The chip needs nothing of them: they are on no port, no
 clock net and no scan chain.
 
-Metal revision, release 1.3
----------------------------
+Register changes of release 1.3
+-------------------------------
 
-Release 1.3 is a metal-mask revision of the I/O revision: its base layers are
-those of release 1.2, and only met1 to met4 with their contacts and vias
-differ. The ports, pins, outline, grid, clock tree, budgets and views keep
-their 1.2 form, so nothing changes at the chip level. Two registers behave
-differently for software:
+Release 1.3 changed two registers for software, in the metal layers of the
+I/O revision; release 1.4 carries the same function in the base layers of both
+revisions. The ports, budgets and views keep their form.
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +266,14 @@ differently for software:
 To set ``THRESH`` from the clipping, poll ``STATUS`` until ``DONE`` is 1 and
 read ``CLIP_COUNT``. Software that compares ``STATUS`` as a whole word must
 mask bit 5: once a symbol has ended, a stopped block reads 0x24, not 0x04.
-A block on which ``DONE`` rises after a symbol's end is release 1.3. After a
-``presetn`` alone, read ``CLIP_COUNT`` once without waiting for ``DONE``,
-since a read that the reset abandoned may have cleared it. The interface
-document gives the cases where requests meet.
+A block on which ``DONE`` rises after a symbol's end is release 1.3 or later.
+After a ``presetn`` alone, read ``CLIP_COUNT`` once without waiting for
+``DONE``, since a read that the reset abandoned may have cleared it. The
+interface document gives the cases where requests meet.
 
-The change uses 18 of the 918 spare cells (specification, section Metal
-revision). The two new flip-flops are not on a scan chain, so scan does not
-reach them; the chains and their lengths are those of release 1.2.
+In release 1.3 the change used 18 of the 918 spare cells, and its two new
+flip-flops were on no scan chain. In release 1.4 they are ordinary registers,
+on the scan chains and clocked by the tree, and all 918 spares are free.
 
 Reset and test
 --------------
@@ -285,6 +295,87 @@ Estimates
 The SRAMs have a typical-corner Liberty only. Their paths are timed with that
 view at every corner, with an extra 10% derate, so slack on paths into and out
 of the SRAMs, the SRAM share of power and the static drop are estimates.
+
+SRAM timing at the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is an estimate, not part of sign-off, whose configuration is unchanged.
+The kit has no other corner of the 32x512 macro, but it holds the 32x256 macro
+of the same compiler at seven corners. Its clock-to-output delay, at the three
+loads of its tables (1.7, 6.9 and 27.6 fF), against its own typical view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view of the 32x256 macro
+     - delay (ns)
+     - ratio to TT 1.8 V 25 C
+   * - TT 1.8 V 25 C
+     - 0.449 / 0.478 / 0.595
+     - 1.00
+   * - SS 1.8 V 25 C
+     - 0.494 / 0.526 / 0.654
+     - 1.10
+   * - TT 1.7 V 25 C
+     - 0.476 / 0.506 / 0.630
+     - 1.06
+   * - TT 1.9 V 25 C
+     - 0.426 / 0.453 / 0.563
+     - 0.95
+   * - FF 1.8 V 25 C
+     - 0.404 / 0.430 / 0.535
+     - 0.90
+   * - TT 1.8 V 0 C
+     - 0.343 / 0.366 / 0.455
+     - 0.76
+   * - TT 1.8 V 100 C
+     - 5.919 / 6.302 / 7.834
+     - 13.2
+
+Every view has the same flat setup (0.165 ns) and hold (-0.052 ns) on every
+input, and the same leakage, so the inputs' checks were not characterized by
+corner. The delays follow a formula rather than simulation: exactly 10% for
+the process, exactly 1.8 V over the supply, and a threshold term for the
+temperature. The 100 C view is not self-consistent: its minimum period (1.57
+ns) is shorter than its own access time, and its read energy falls thirteen
+times. The delay of the kit's standard cells at 100 C is within about 2% of
+their delay at 25 C (tt, 1.8 V), so the temperature term of the 0 C and 100 C views is not
+taken as evidence.
+
+``make sram-derate`` raises the SRAMs' late cell derate step by step at ss
+(setup) and lowers their early derate at ff (hold) on the final layout, with
+the flow's own extraction and the functional constraints, until a path
+fails. The derate scales the macros' clock-to-output arcs; their setup and
+hold stay as the view states them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - first failure
+     - first paths to fail
+   * - setup at ss (sign-off derates by 1.10)
+     - at 5.01 times the typical delay; paths from the SRAMs keep 1.57 ns at
+       1.10 and about 1.0 ns at 2.5
+     - ``g_bank[0].u_bank.u_sram.rdata1[0]`` (5.01) and ``rdata1[24]`` (5.14),
+       from the bank 0 macro's ``dout1``
+   * - hold at ff (sign-off derates by 0.90)
+     - none down to 0: the read data leave on the falling edge, with half a
+       period of room
+     - none
+
+At the slow corner, the sibling's views give 1.10 for the process and 1.06 at
+1.7 V, so the 1/V law gives about 1.13 at 1.6 V and the pair about 1.24. Both
+terms are rules, not simulations, and the kit's cells show that the slow
+process and the low supply cost them more than that: their delay at
+ss_100C_1v60 is 1.6 to 1.9 times that at tt_025C_1v80. A factor of about 2 is
+credible at ss, and 2.5 is taken as its upper bound; no path fails below 5.0.
+At the fast corner the views give 0.90 for the process and 0.95 at 1.9 V, and
+the kit's cells 0.6 to 0.7 at ff_n40C_1v95, so about 0.6 is credible; hold
+holds down to 0. No path breaks at the credible factors, so release 1.4
+needs no further register on the read data. Hold into the SRAMs (+0.187 ns at
+ff into ``g_bank[0]``'s ``din0``) is the thinnest SRAM margin, and the kit
+gives no corner data for it.
 
 Open with the neighbours
 ------------------------
