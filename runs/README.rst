@@ -229,3 +229,13 @@ decided something has a record beside this table.
      - not read
      - 921,669 to 1,002,097
      - ``20_area_trials.rst``
+   * - 21
+     - 3920db0
+     - release 1.4: make signoff from a clean checkout, own checks 32 passed, SIGNOFF PASS on both revisions at 260.1 mW, 106 min
+     - +0.389 (base), +0.388 (ECO)
+     - 0
+     - +0.089 (ff, both)
+     - 0
+     - 0
+     - 927,764 (base), 928,435 (ECO)
+     - ``21_release_14.rst``
