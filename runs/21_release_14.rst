@@ -121,3 +121,24 @@ equivalence proof covers. The three mutant survivors are those of 1.2.
 Both revisions' figures were written to ``runs/signoff.csv`` by run 21 and
 committed in the release commit; the rows of release 1.3's metal revision left
 the file with its configuration (they stand at ``e564372``).
+
+Run 22
+------
+
+Run 22 ran ``signoff run CONFIG --release -j 15`` in run 21's clone, pulled to
+the release commit ``188f1ea``, on run 21's layouts: on the base from 02:07:07
+to 02:52:50 UTC (2,742 s) and on the I/O ECO from 02:52:50 to 03:40:52 UTC
+(2,882 s), with the record check comparing every figure with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bonnethead_par: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bonnethead_par_eco: 32 passed; not applicable: rebuilt, levels
+
+Slow checks on the base: ``drc`` 2,729, ``lvs`` 1,396, ``routing`` 876, ``ir``
+863, ``rtl`` 845, ``power`` 772; the I/O ECO's ``drc`` took 2,867 s. A first start of run 22 at 02:06 UTC, in a
+clone still at ``3920db0`` whose pull had failed, was stopped within a minute
+and is not counted.

@@ -239,3 +239,13 @@ decided something has a record beside this table.
      - 0
      - 927,764 (base), 928,435 (ECO)
      - ``21_release_14.rst``
+   * - 22
+     - 188f1ea
+     - release 1.4: sign-off with --release on both revisions, on run 21's layouts, SIGNOFF PASS on both, record 16 of 16 and 17 of 17, 94 min
+     - +0.389 (base), +0.388 (ECO)
+     - 0
+     - +0.089 (ff, both)
+     - 0
+     - 0
+     - run 21's layouts
+     - ``21_release_14.rst``
