@@ -50,7 +50,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: check-spares test-check-spares def-digests metal-mutants test-metal-mutants area-table test-area-table
+.PHONY: high-fanout check-spares test-check-spares def-digests metal-mutants test-metal-mutants area-table test-area-table
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
@@ -97,7 +97,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 # Placement: scan swap, global placement, scan stitch, repair, detailed placement
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(SRAM_VIEWS) FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/pins.tcl $(LAYOUT_SETTINGS) -- '$(PNR_VERSION)'
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/fanout_trees.tcl flow/pins.tcl $(LAYOUT_SETTINGS) -- '$(PNR_VERSION)'
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	@mkdir -p $(@D)
@@ -214,6 +214,22 @@ area-table: final
 	$(PYTHON) scripts/area_table.py $(AREA_BUILD)/final/$(DESIGN).def --lef $(SC_LEF) --lef $(SRAM_LEF) \
 	    --nets --cones --slacks $(AREA_BUILD)/final/place_slacks.txt --csv $(AREA_BUILD)/final/area.csv \
 	    | tee $(AREA_BUILD)/final/area.rpt
+
+# High-fanout nets of the final layout, traced through their trees, with their slack at ss and ff in
+# the functional mode (test ports held, as sign-off holds them), the flow's functional mode (test
+# ports free) and scan shift; each corner and mode in a session of its own. AREA_BUILD as above.
+HF_RUNS = ss.func ff.func ss.free ff.free ss.shift ff.shift
+HF_SDC = $(if $(filter eco,$(REVISION)),$(BUILD)/constraints,constraints)
+high-fanout: final $(if $(filter eco,$(REVISION)),$(BUILD)/constraints/$(DESIGN).shift.sdc)
+	@mkdir -p $(AREA_BUILD)/final/high_fanout
+	for run in $(HF_RUNS); do corner=$${run%.*}; mode=$${run#*.}; \
+	    sdc=$(HF_SDC)/$(DESIGN).func.sdc; ports=held; \
+	    if [ $$mode = shift ]; then sdc=$(HF_SDC)/$(DESIGN).shift.sdc; fi; \
+	    if [ $$mode = free ]; then ports=free; fi; \
+	    INPUT_DB=$(AREA_BUILD)/final/$(DESIGN).odb CORNERS=$$corner SDC_FILE=$$sdc HF_TEST_PORTS=$$ports HF_MODE=$$mode \
+	        HF_SPEF=$(AREA_BUILD)/final/$(DESIGN).$$corner.spef HF_OUT=$(AREA_BUILD)/final/high_fanout/$$run.tsv \
+	        $(PNR) -log $(AREA_BUILD)/final/high_fanout/$$run.log scripts/high_fanout.tcl || exit 1; done
+	$(PYTHON) scripts/high_fanout_table.py $(AREA_BUILD)/final/high_fanout/*.tsv | tee $(AREA_BUILD)/final/high_fanout.rpt
 
 # The table on a layout with one cell's master unknown, which must stop it
 test-area-table: final

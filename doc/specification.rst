@@ -624,6 +624,102 @@ access may start in the first ``pclk`` cycle after ``presetn`` is released,
 and a mapper transfer in the first ``clk`` cycle in which ``map_ready`` is
 high.
 
+High-fanout nets
+~~~~~~~~~~~~~~~~
+
+``make high-fanout`` (``scripts/high_fanout.tcl`` and
+``scripts/high_fanout_table.py``) traces every net of a final layout through
+its buffers and inverters to the loads, and lists each one with more than 256
+loads, or more than 16 reset and set pins. For each it gives the loads by
+unit, the tree's cells and their area, its levels, the longest chain of tree
+cells with its routed wire, and the worst late and early slack over the loads
+(recovery and removal on reset pins, setup and hold elsewhere) at ss and at ff,
+each corner in a session of its own, in three modes: functional with the test
+ports held low (as sign-off times it), functional with the test ports free (as
+the flow times it) and scan shift. Release 1.4 (run 21's layout) built them so:
+
+.. list-table:: High-fanout nets of release 1.4 (run 21's base layout); slack in ns at ss / ff
+   :header-rows: 1
+
+   * - net
+     - loads
+     - tree cells, area
+     - levels, longest chain
+     - late slack, functional
+     - early slack, functional
+   * - core reset (``u_core_reset``'s output, a ``mux2_1``)
+     - 2,153: intake 1,034, register file 635, sequencer 266, address
+       generator 70, lanes' ``in_reset`` 48, drain 41, others 59
+     - 267, 2,271 um2
+     - 38, 3,760 um of wire
+     - +0.258 / +5.900 (recovery at a lane's ``in_reset``)
+     - +0.521 / +0.122 (removal at an intake presence bit)
+   * - ``presetn`` side (``u_apb_reset``'s output)
+     - 41, all in the APB slave
+     - 3, 20 um2
+     - 1, 170 um
+     - +18.103 / +19.125
+     - +0.441 / +0.136
+   * - ``scan_en`` (port)
+     - 10,436: every scan flip-flop's and clock gate's scan enable; lanes
+       4,306, intake 1,249, address generator 1,221, register file 727,
+       banks 672, output 609, twiddle unit 601, others 1,051
+     - 1,016, 6,305 um2
+     - 22, 5,250 um
+     - constant in both sign-off modes; +2.712 / +10.921 against the 20 ns
+       bound with the test ports free
+     - constant; no hold check with the ports free
+   * - ``clk`` and the clock gates' outputs (5 nets over 256 loads)
+     - 7,350 at ``clk``; 528, 512, 512 behind gates
+     - clock tree builder
+     - 15 at ``clk``
+     - see Clock tree
+     - see Clock tree
+   * - five select and enable nets in the intake and lanes (an intake word
+       index bit, four AND gates)
+     - 1,006 and 4 x 513
+     - 36 to 85 a net, 259 to 531 um2
+     - 4 to 12
+     - +0.904 to +3.213
+     - +1.400 to +2.853
+
+The flow's extraction reads the core reset's recovery 0.13 ns worse than
+sign-off (+0.389 ns, run 21). At 1.4 the timing repair grew the core reset's
+tree chain by chain from the first placement, 38 buffers deep, and it grew
+``scan_en``'s to 1,016 buffers although sign-off never times that net: both
+trees were side effects of repairs aimed elsewhere.
+
+Planned distribution (release 1.5). Release 1.5 builds the trees of the core
+reset and ``scan_en`` itself, by ``flow/fanout_trees.tcl``, at placement: after
+the global placement and before the first slew repair, on the loads' placed
+positions. The script takes out the buffers and inverters that synthesis and
+the timing-driven placement put on the net, cuts the loads into zones by
+halving the longer side at the median until a zone holds at most 24 loads
+within 250 um (half-perimeter), and puts a ``buf_6`` at each zone's centre of
+loads. The leaf buffers are zoned the same way, at most eight to a ``buf_8``
+within 800 um, level by level, until eight or fewer cells hang on the original
+net. Loads that the net reached through an odd count of inverters get their own
+tree behind one inverter. The tree's cells and nets are then marked
+untouchable, so no later repair rebuffers or resizes them; the original net,
+with at most nine loads, is left to the repairs, which may size its driver.
+The expected result is four to five levels and about 160 cells for the core
+reset and about 600 for ``scan_en``, with the reset's recovery slack at ss well
+over 1 ns, so that the worst setup path at ss is a register or port path. The
+removal slack falls with the shorter tree; it must stay positive at ff, with
+the hold margin that the repair keeps elsewhere.
+
+``test_mode`` selects ``rst_n`` in place of the synchronizer's output at the
+same multiplexer, so the same tree serves the bypass; its bound is the 20 ns
+of the reset ports. In scan shift the resets are held inactive and
+``scan_en`` is constant, so neither tree is timed there; the tree only has to
+settle ``scan_en`` before the capture cycle, which the 20 ns bound with the
+test ports free covers. The reset's release stays on the synchronizer's
+output: no register is added and the RTL is unchanged, so the reset rules
+above (160 ns minimum, first transfer after the release) stand as they are.
+The ``presetn`` side (41 loads, one level, over 18 ns of recovery slack) and
+the five data-select nets (over 0.9 ns of setup slack at ss) stay with the
+repairs; the clock nets stay with the clock tree builder.
+
 Test
 ----
 
