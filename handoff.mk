@@ -121,10 +121,13 @@ $(foreach revision,$(HANDOFF_REVISIONS),\
 HANDOFF_TEST = $(HANDOFF_DIR)/test
 HANDOFF_TEST_REVISION = $(firstword $(HANDOFF_REVISIONS))
 HANDOFF_TEST_SDC = $(HANDOFF_DIR)/$(HANDOFF_TEST_REVISION)/$(DESIGN)__$(call handoff_corner,ss).func.sdc
-HANDOFF_TEST_CHECK = LIB_FILE=$(HANDOFF_LIB_ss) SRAM_LIB=$(SRAM_LIB) NETLIST=$(HANDOFF_DIR)/$(HANDOFF_TEST_REVISION)/$(DESIGN).v \
+HANDOFF_TEST_NETLIST = $(HANDOFF_DIR)/$(HANDOFF_TEST_REVISION)/$(DESIGN).v
+# $(1): netlist
+handoff_test_check = LIB_FILE=$(HANDOFF_LIB_ss) SRAM_LIB=$(SRAM_LIB) NETLIST=$(1) \
     DESIGN_NAME=$(DESIGN) $(STA) flow/handoff_check.tcl
+HANDOFF_TEST_CHECK = $(call handoff_test_check,$(HANDOFF_TEST_NETLIST))
 
-test-handoff: $(HANDOFF_TEST_SDC)
+test-handoff: $(HANDOFF_TEST_SDC) scripts/handoff_netlist_fault.py
 	$(PYTHON) scripts/handoff_lef.py --self-test
 	@mkdir -p $(HANDOFF_TEST)
 	@echo "test-handoff: the sign-off helper, a port that is not there and outputs without delays must each fail"
@@ -137,6 +140,20 @@ test-handoff: $(HANDOFF_TEST_SDC)
 	grep -v '^ *set_output_delay' $< > $(HANDOFF_TEST)/outputs.sdc
 	! HANDOFF_SDC=$(HANDOFF_TEST)/outputs.sdc $(HANDOFF_TEST_CHECK) > $(HANDOFF_TEST)/outputs.log 2>&1
 	grep 'handoff_check: FAIL' $(HANDOFF_TEST)/outputs.log
-	@echo "test-handoff: PASS, every bad input failed"
+	@echo "test-handoff: the netlist as it is, with the spare flip-flops' clock pins tied low, must pass"
+	HANDOFF_SDC=$< $(HANDOFF_TEST_CHECK) > $(HANDOFF_TEST)/spares.log 2>&1
+	grep 'handoff_check: PASS' $(HANDOFF_TEST)/spares.log
+	grep "handoff_check: note: [1-9][0-9]* unclocked register pins, all spare flip-flops' tied clock pins" $(HANDOFF_TEST)/spares.log
+	@echo "test-handoff: an ordinary register's clock pin tied to a tie cell, tied to 1'b0 or left open must each fail, naming the pin"
+	$(PYTHON) scripts/handoff_netlist_fault.py $(HANDOFF_TEST_NETLIST) $(HANDOFF_TEST)/tie.v --fault tie --name-file $(HANDOFF_TEST)/tie.pin
+	! HANDOFF_SDC=$< $(call handoff_test_check,$(HANDOFF_TEST)/tie.v) > $(HANDOFF_TEST)/tie.log 2>&1
+	grep -F "handoff_check: FAIL: unclocked register pin $$(cat $(HANDOFF_TEST)/tie.pin)," $(HANDOFF_TEST)/tie.log
+	$(PYTHON) scripts/handoff_netlist_fault.py $(HANDOFF_TEST_NETLIST) $(HANDOFF_TEST)/zero.v --fault zero --name-file $(HANDOFF_TEST)/zero.pin
+	! HANDOFF_SDC=$< $(call handoff_test_check,$(HANDOFF_TEST)/zero.v) > $(HANDOFF_TEST)/zero.log 2>&1
+	grep -F "handoff_check: FAIL: unclocked register pin $$(cat $(HANDOFF_TEST)/zero.pin)," $(HANDOFF_TEST)/zero.log
+	$(PYTHON) scripts/handoff_netlist_fault.py $(HANDOFF_TEST_NETLIST) $(HANDOFF_TEST)/open.v --fault open --name-file $(HANDOFF_TEST)/open.pin
+	! HANDOFF_SDC=$< $(call handoff_test_check,$(HANDOFF_TEST)/open.v) > $(HANDOFF_TEST)/open.log 2>&1
+	grep -F "handoff_check: FAIL: unclocked register pin $$(cat $(HANDOFF_TEST)/open.pin)," $(HANDOFF_TEST)/open.log
+	@echo "test-handoff: PASS, the spare flip-flops passed and every bad input failed"
 
 handoff: test-handoff $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.txt)

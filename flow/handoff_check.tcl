@@ -38,8 +38,20 @@ puts -nonewline $report
 
 # Let pass the spare flip-flops, whose clock pins are tied low, and nothing else
 set lines [lsearch -all -inline -regexp [split $report "\n"] {\S}]
-set unclocked [lsearch -all -inline -regexp $lines {^\s+\S+/CLK$}]
+set unclocked {}
+set heading {}
+foreach line $lines {
+    if {![string match { *} $line]} {
+        set heading $line
+    } elseif {[string match {*unclocked register/latch pins*} $heading]} {
+        lappend unclocked $line
+    }
+}
 set spares [lsearch -all -inline -regexp $unclocked {^\s+spare_\d+_dfrtp_\d+_\d+/CLK$}]
+set others [lsearch -all -inline -not -regexp $unclocked {^\s+spare_\d+_dfrtp_\d+_\d+/CLK$}]
+if {[llength $others]} {
+    fail "unclocked register pin [string trim [lindex $others 0]], not a spare flip-flop's (unclocked pins outside the spares: [llength $others])"
+}
 if {[llength $spares] && [llength $spares] == [llength $unclocked]} {
     set lines [lsearch -all -inline -not -regexp $lines {^\s+spare_\d+_dfrtp_\d+_\d+/CLK$}]
     set lines [lsearch -all -inline -not -regexp $lines "There are [llength $spares] unclocked register/latch pins"]
