@@ -127,6 +127,23 @@ export SPARE_SITES = \
 # Width of a cluster's rows before legalization, in um
 export SPARE_ROW_WIDTH = 24
 
+# Planned trees (specification, Clocks and resets): scan_en, and each net that reaches more than
+# TREE_RESET_PINS reset or set pins (the core reset). Leaves hold at most TREE_LEAF_LOADS loads
+# within TREE_LEAF_SPAN um (half-perimeter), the first branches at most TREE_BRANCH_FANOUT cells
+# within TREE_BRANCH_SPAN um, the levels above four within twice the span below up to
+# TREE_TOP_SPAN um, then two, up to a single cell.
+export TREE_PORTS = scan_en
+export TREE_RESET_PINS = 256
+export TREE_LEAF_LOADS = 24
+export TREE_LEAF_SPAN = 250
+export TREE_BRANCH_FANOUT = 8
+export TREE_BRANCH_SPAN = 800
+export TREE_TOP_SPAN = 1600
+export TREE_LEAF_CELL = sky130_fd_sc_hd__buf_6
+export TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_8
+export TREE_TOP_CELL = sky130_fd_sc_hd__buf_16
+export TREE_INVERTER_CELL = sky130_fd_sc_hd__inv_4
+
 # Placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(LAYOUT_SETTINGS)
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/fanout_trees.tcl
 set reports $::env(RESULTS_DIR)
 file mkdir $reports
 
@@ -31,6 +32,9 @@ global_placement {*}$options
 
 # Insert the spare cells at their sites, after global placement and off the scan chains
 set spares [insert_spares]
+
+# Build the planned trees of the core reset and scan_en on the loads' places, before any repair
+set trees [plan_trees]
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
