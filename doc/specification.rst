@@ -1122,6 +1122,53 @@ figure is the placement's buffering of weak drivers over the first rough
 placement (99,708 um2), which four attempts of run 20 moved into other repairs
 without shrinking it, and scan (65,166 um2), which the eight chains need.
 
+Release 1.5 plan
+~~~~~~~~~~~~~~~~
+
+Release 1.4's attempts changed placement and repair settings. Release 1.5
+attacks the cause that its table names: 99,708 um2 of setup buffers, most of
+them behind drivers of drive 1 whose loads the placement stretches. Traced to
+their roots in a 1.5 trial layout (the planned trees in, 93,193 um2 of setup
+buffers), 32,365 um2 of them stand behind flip-flops of drive 1, 18,175 um2
+behind combinational cells of drive 1 and 9,082 um2 behind those of drive 2.
+Of the 8,529 flip-flops of drive 1 in that layout, those whose output spans
+less than 100 um (half-perimeter over the flip-flop and every load behind
+its buffers) have buffers in 1% of cases, 100 to 200 um in 86%, and every one
+above 200 um (2,461 flip-flops). The repairs size combinational cells, but
+behind a register they buffer: the buffer costs 6.5 um2 on average, where the
+register's drive 2 costs 1.25 um2 more than drive 1 and drive 4 3.75 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause (1.4 table)
+     - fix
+     - expected
+   * - setup buffers behind flip-flops of drive 1 (about 32,000 um2)
+     - size each flip-flop of drive 1 at the cause, by the reach of its
+       output on the rough placement, before the timing-driven placement
+       buffers it: over 100 um or 8 loads drive 2, over 400 um or 16 loads
+       drive 4 (``size_registers`` in ``flow/scan.tcl``)
+     - about 2,900 flip-flops for some 6,400 um2, against most of the
+       buffers behind them: 5,000 to 15,000 um2 less
+   * - the placement stretches the loads of weak drivers
+     - weight the late nets harder in the timing-driven placement (net
+       weight limit 10, the latest 20% of nets), so that their loads stay
+       near
+     - fewer buffers on the nets that the placement weights
+   * - the repairs' trees on the core reset and ``scan_en`` (8,576 um2)
+     - the planned trees of *High-fanout nets*
+     - about the same area: ``scan_en``'s leaves are bound by the slew
+       limit, not by fan-out; the trees are there for timing
+   * - scan (65,166 um2)
+     - none: the eight chains need every flip-flop's scan twin
+     -
+
+The target stays at most 911,000 um2 in the base with the spares in. Draws
+of one flow spread by about 10,000 um2 (run 20), more than some of these
+savings, so each fix is judged over three placements drawn with different
+seeds.
+
 Floorplan
 ---------
 
