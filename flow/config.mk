@@ -131,14 +131,16 @@ export SPARE_ROW_WIDTH = 24
 # TREE_RESET_PINS reset or set pins (the core reset). Leaves hold at most TREE_LEAF_LOADS loads
 # within TREE_LEAF_SPAN um (half-perimeter), the first branches at most TREE_BRANCH_FANOUT cells
 # within TREE_BRANCH_SPAN um, the levels above four within twice the span below up to
-# TREE_TOP_SPAN um, then two, up to a single cell.
+# TREE_TOP_SPAN um, then two, up to a single cell; a branch more than TREE_REPEAT_SPAN um from
+# its driver gets a repeater halfway.
 export TREE_PORTS = scan_en
 export TREE_RESET_PINS = 256
 export TREE_LEAF_LOADS = 24
 export TREE_LEAF_SPAN = 250
 export TREE_BRANCH_FANOUT = 8
-export TREE_BRANCH_SPAN = 800
-export TREE_TOP_SPAN = 1600
+export TREE_BRANCH_SPAN = 600
+export TREE_TOP_SPAN = 1200
+export TREE_REPEAT_SPAN = 700
 export TREE_LEAF_CELL = sky130_fd_sc_hd__buf_6
 export TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_8
 export TREE_TOP_CELL = sky130_fd_sc_hd__buf_16
@@ -153,6 +155,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 8
 export SCAN_PCLK_CHAIN = 7
 export SCAN_ENABLE = scan_en
+
+# Flip-flops of drive 1 sized by the reach of their outputs on the rough placement (flow/scan.tcl)
+export REGISTER_SPAN_2 = 100
+export REGISTER_LOADS_2 = 8
+export REGISTER_SPAN_4 = 400
+export REGISTER_LOADS_4 = 16
 
 # Corners loaded from the clock tree on: setup repaired at ss, hold at ff
 export LAYOUT_CORNERS = ss ff

@@ -6,7 +6,8 @@
 # in the same way, at most TREE_BRANCH_FANOUT to a branch buffer within TREE_BRANCH_SPAN; the
 # levels above take four cells within twice the span below, up to TREE_TOP_SPAN, and then halves,
 # until one cell is left. It hangs on the original net, whose driver the repairs may still size
-# or buffer.
+# or buffer. A branch cell farther than TREE_REPEAT_SPAN from its driver gets a repeater halfway,
+# and the branches' nets are routed at twice the spacing.
 # The tree's cells and nets are then marked untouchable, so that neither the slew repair nor the
 # setup repair rebuilds them.
 #
@@ -141,11 +142,32 @@ proc tree_build {net loads prefix} {
             tree_place $buffer $cx $cy
             lappend cells $buffer
             lappend nets $zone_net
+            if {$level > 0} { lappend ::tree_branch_nets $zone_net }
+            # A branch cell farther than TREE_REPEAT_SPAN from its driver gets a repeater halfway
+            if {$level > 0} {
+                set repeat 0
+                foreach item $zone {
+                    lassign $item x y iterm
+                    if {abs($x - $cx) + abs($y - $cy) <= $::env(TREE_REPEAT_SPAN) * $dbu} continue
+                    set repeater [odb::dbInst_create $block [$db findMaster $::env(TREE_TOP_CELL)] ${name}_r$repeat]
+                    set repeater_net [odb::dbNet_create $block "${name}_r${repeat}_net"]
+                    [$repeater findITerm A] connect $zone_net
+                    [$repeater findITerm X] connect $repeater_net
+                    $iterm disconnect
+                    $iterm connect $repeater_net
+                    tree_place $repeater [expr {($x + $cx) / 2}] [expr {($y + $cy) / 2}]
+                    lappend cells $repeater
+                    lappend nets $repeater_net
+                    lappend ::tree_branch_nets $repeater_net
+                    incr repeat
+                }
+            }
             lappend next [list $cx $cy [$buffer findITerm A]]
             incr index
         }
         set items $next
         incr level
+        if {$level > 16} { error "fanout_trees: [$net getName]: no single top cell after $level levels" }
         # Branches: the first level within TREE_BRANCH_SPAN; above it four a cell within twice the
         # span of the level below, and in halves once a level spans the core's width
         if {$level == 1} {
@@ -173,6 +195,9 @@ proc plan_tree {net prefix} {
     lassign [tree_leaves $net] leaves old_cells
     foreach cell $old_cells {
         set out [tree_output $cell]
+        if {[llength [$out getBTerms]] || [$out isDoNotTouch] || [$cell isDoNotTouch]} {
+            error "fanout_trees: [$net getName]: [$cell getName] or its net [$out getName] is a port's or untouchable"
+        }
         foreach iterm [$out getITerms] { $iterm disconnect }
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $out
@@ -248,12 +273,19 @@ proc planned_tree_nets {} {
 proc plan_trees {} {
     set cells {}
     set nets {}
+    set ::tree_branch_nets {}
     dict for {name entry} [planned_tree_nets] {
         lassign [plan_tree {*}$entry] tree_cells tree_nets
         lappend cells {*}$tree_cells
         lappend nets {*}$tree_nets
     }
     global_connect
+    # Twice the spacing on the branches' wires, which run long beside switching nets: at the
+    # layer's own spacing, the router found the top branches of the core reset open to a glitch
+    # of 0.6 of the supply from their neighbours
+    create_ndr -name tree_spacing -spacing *2
+    foreach net $::tree_branch_nets { assign_ndr -ndr tree_spacing -net [$net getName] }
+    puts "fanout_trees: [llength $::tree_branch_nets] branch nets at twice the spacing"
     # Keep the repairs off the trees
     foreach cell $cells { set_dont_touch [$cell getName] }
     foreach net $nets { set_dont_touch [$net getName] }

@@ -20,6 +20,9 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 # Stitch the scan chains by location
 scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_PCLK_CHAIN)
 
+# Size the flip-flops of drive 1 by the reach of their outputs, before the placement's repairs
+size_registers
+
 # Place the pins by their logic, and buffer them
 source $::env(FLOW_DIR)/pins.tcl
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4

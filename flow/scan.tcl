@@ -186,3 +186,52 @@ proc scan_stitch {chains pclk_chain} {
         puts [format "scan: chain %d: %5d flip-flops, %s to %s" $chain $length $first $last]
     }
 }
+
+# Size each flip-flop of drive 1 by the reach of its output on the rough placement
+# Left at drive 1, the timing-driven placement buffers every flip-flop whose output spans more
+# than about 100 um, since the repairs rebuffer behind registers rather than size them
+# (specification, section Area). A flip-flop whose output net spans more than REGISTER_SPAN_2 um
+# (half-perimeter) or reaches more than REGISTER_LOADS_2 pins takes drive 2, beyond
+# REGISTER_SPAN_4 um or REGISTER_LOADS_4 pins drive 4.
+proc size_registers {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set sized {2 0 4 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(sky130_fd_sc_hd__sdf[a-z]+)_1$} [$master getName] -> kind]} continue
+        if {[string match spare_* [$inst getName]]} continue
+        set q [$inst findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        set net [$q getNet]
+        set loads 0
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set drive 1
+        if {$span > $::env(REGISTER_SPAN_4) || $loads > $::env(REGISTER_LOADS_4)} {
+            set drive 4
+        } elseif {$span > $::env(REGISTER_SPAN_2) || $loads > $::env(REGISTER_LOADS_2)} {
+            set drive 2
+        }
+        if {$drive == 1} continue
+        set bigger [$db findMaster ${kind}_$drive]
+        if {$bigger eq "NULL"} { error "scan: no master ${kind}_$drive" }
+        $inst swapMaster $bigger
+        dict incr sized $drive
+    }
+    puts "scan: sized flip-flops by the reach of their outputs: [dict get $sized 2] to drive 2, [dict get $sized 4] to drive 4"
+}
