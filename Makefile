@@ -50,7 +50,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SRAM_VIEWS = $(VIEWS_DIR)/$(SRAM_NAME).lib $(VIEWS_DIR)/$(SRAM_NAME).lef
 FLOW_COMMON = flow/config.mk flow/setup.tcl $(SDC_FILE) $(SRAM_VIEWS) $(TECH_LEF) $(SC_LEF)
 
-.PHONY: high-fanout check-spares test-check-spares def-digests metal-mutants test-metal-mutants area-table test-area-table
+.PHONY: high-fanout test-high-fanout test-fanout-trees check-spares test-check-spares def-digests metal-mutants test-metal-mutants area-table test-area-table
 .PHONY: all views synth units floorplan place cts route final eco check-frozen-grid test-check-frozen-grid model bench signoff-early check-floorplan test-check-floorplan \
         picture picture-route clock-check test-clock-check check-route test-check-route ir ci signoff clean FORCE
 all: place
@@ -217,19 +217,47 @@ area-table: final
 
 # High-fanout nets of the final layout, traced through their trees, with their slack at ss and ff in
 # the functional mode (test ports held, as sign-off holds them), the flow's functional mode (test
-# ports free) and scan shift; each corner and mode in a session of its own. AREA_BUILD as above.
+# ports free) and scan shift; each corner and mode in a session of its own. AREA_BUILD as above;
+# with REVISION=eco, the ECO revision's layout.
 HF_RUNS = ss.func ff.func ss.free ff.free ss.shift ff.shift
+HF_BUILD = $(if $(filter eco,$(REVISION)),$(BUILD),$(AREA_BUILD))
 HF_SDC = $(if $(filter eco,$(REVISION)),$(BUILD)/constraints,constraints)
 high-fanout: final $(if $(filter eco,$(REVISION)),$(BUILD)/constraints/$(DESIGN).shift.sdc)
-	@mkdir -p $(AREA_BUILD)/final/high_fanout
+	@mkdir -p $(HF_BUILD)/final/high_fanout
 	for run in $(HF_RUNS); do corner=$${run%.*}; mode=$${run#*.}; \
 	    sdc=$(HF_SDC)/$(DESIGN).func.sdc; ports=held; \
 	    if [ $$mode = shift ]; then sdc=$(HF_SDC)/$(DESIGN).shift.sdc; fi; \
 	    if [ $$mode = free ]; then ports=free; fi; \
-	    INPUT_DB=$(AREA_BUILD)/final/$(DESIGN).odb CORNERS=$$corner SDC_FILE=$$sdc HF_TEST_PORTS=$$ports HF_MODE=$$mode \
-	        HF_SPEF=$(AREA_BUILD)/final/$(DESIGN).$$corner.spef HF_OUT=$(AREA_BUILD)/final/high_fanout/$$run.tsv \
-	        $(PNR) -log $(AREA_BUILD)/final/high_fanout/$$run.log scripts/high_fanout.tcl || exit 1; done
-	$(PYTHON) scripts/high_fanout_table.py $(AREA_BUILD)/final/high_fanout/*.tsv | tee $(AREA_BUILD)/final/high_fanout.rpt
+	    INPUT_DB=$(HF_BUILD)/final/$(DESIGN).odb CORNERS=$$corner SDC_FILE=$$sdc HF_TEST_PORTS=$$ports HF_MODE=$$mode \
+	        HF_SPEF=$(HF_BUILD)/final/$(DESIGN).$$corner.spef HF_OUT=$(HF_BUILD)/final/high_fanout/$$run.tsv \
+	        $(PNR) -log $(HF_BUILD)/final/high_fanout/$$run.log scripts/high_fanout.tcl || exit 1; done
+	$(PYTHON) scripts/high_fanout_table.py $(HF_BUILD)/final/high_fanout/*.tsv | tee $(HF_BUILD)/final/high_fanout.rpt
+
+# The table on a report that lost a column, and on two reports that disagree on a tree, which must stop it
+test-high-fanout: high-fanout
+	@mkdir -p $(BUILD)/checks/high_fanout
+	cut -f 1-12 $(HF_BUILD)/final/high_fanout/ss.func.tsv > $(BUILD)/checks/high_fanout/ss.func.tsv
+	! $(PYTHON) scripts/high_fanout_table.py $(BUILD)/checks/high_fanout/ss.func.tsv > $(BUILD)/checks/high_fanout/cut.log 2>&1
+	grep -q "unexpected columns" $(BUILD)/checks/high_fanout/cut.log
+	cp $(HF_BUILD)/final/high_fanout/ss.func.tsv $(BUILD)/checks/high_fanout/ss.func.tsv
+	awk -F'\t' 'BEGIN{OFS="\t"} !/^#/{$$6 = $$6 + 1} {print}' $(HF_BUILD)/final/high_fanout/ff.func.tsv > $(BUILD)/checks/high_fanout/ff.func.tsv
+	! $(PYTHON) scripts/high_fanout_table.py $(BUILD)/checks/high_fanout/*.tsv > $(BUILD)/checks/high_fanout/tree.log 2>&1
+	grep -q "tree cells differs between" $(BUILD)/checks/high_fanout/tree.log
+	@echo "test-high-fanout: PASS, a lost column and a tree that differs between reports each stopped the table"
+
+# The planned trees' own checks, each seen to stop the script on a planted fault
+test-fanout-trees: floorplan
+	@mkdir -p $(BUILD)/checks
+	INPUT_DB=$(BUILD)/floorplan/$(DESIGN).odb TREE_TEST=good \
+	    $(PNR) -log $(BUILD)/checks/trees_good.log scripts/test_fanout_trees.tcl
+	grep -q "test_fanout_trees: good: the tree was built" $(BUILD)/checks/trees_good.log
+	for fault in lost_load untouchable no_progress; do \
+	    ! INPUT_DB=$(BUILD)/floorplan/$(DESIGN).odb TREE_TEST=$$fault \
+	        $(PNR) -log $(BUILD)/checks/trees_$$fault.log scripts/test_fanout_trees.tcl > /dev/null 2>&1 || exit 1; done
+	grep -q "the new tree reaches other loads than the old one" $(BUILD)/checks/trees_lost_load.log
+	grep -q "is a port's or untouchable" $(BUILD)/checks/trees_untouchable.log
+	grep -q "no single top cell after" $(BUILD)/checks/trees_no_progress.log
+	@echo "test-fanout-trees: PASS, the tree was built and each planted fault stopped the script"
 
 # The table on a layout with one cell's master unknown, which must stop it
 test-area-table: final
@@ -358,7 +386,8 @@ test-check-frozen-grid:
 # each. RECORD=--record writes their figures into runs/signoff.csv. The two sign-off runs go one after
 # the other: side by side they needed more than the machine's 48 GB (run 08).
 SIGNOFF_CORES ?= $(shell nproc)
-SIGNOFF_OWN_CHECKS = $(OWN_CHECKS) $(ECO_OWN_CHECKS) metal-mutants test-metal-mutants area-table test-area-table
+SIGNOFF_OWN_CHECKS = $(OWN_CHECKS) $(ECO_OWN_CHECKS) metal-mutants test-metal-mutants area-table test-area-table \
+    test-fanout-trees high-fanout test-high-fanout eco-high-fanout
 
 signoff:
 	scripts/run_targets.sh own-checks final eco $(SIGNOFF_OWN_CHECKS); own=$$?; \
@@ -370,7 +399,7 @@ signoff:
 # Continuous integration: bench and mutants, the flow through detailed routing, and the own checks
 CI_TARGETS = bench mutants coverage signoff-early $(OWN_CHECKS) \
     eco-check-route eco-equiv test-check-frozen-grid check-frozen-grid \
-    metal-mutants test-metal-mutants test-area-table
+    metal-mutants test-metal-mutants test-area-table test-fanout-trees
 
 ci:
 	scripts/run_targets.sh ci $(CI_TARGETS)
