@@ -467,3 +467,123 @@ Each is answered in 1.4:
      - minor
      - None needed.
      - Run 19: own checks 26 passed and SIGNOFF PASS in one call, 106 minutes.
+
+Release 1.5 review
+------------------
+
+The plan of the high-fanout nets (specification, *High-fanout nets*) was read
+against the specification and the release 1.4 records by a reviewer who had
+no part in it, before any layout of release 1.5. The zoning was replayed on
+load positions drawn from the floorplan and the 1.4 load counts; no layout
+was run for the review. The three findings that opened release 1.5 come
+first (F1 to F3), then the review's (B1 to B8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The worst setup path of 1.4 at ss is the core reset's recovery into a
+       lane's ``in_reset``, through a chain of about 40 buffers (+0.389 ns).
+     - medium
+     - The core reset and ``scan_en`` get planned trees at placement, kept
+       from the repairs.
+     - ``make high-fanout`` and the sign-off slack report of the release
+       run: the worst setup path at ss is a register path.
+   * - F2
+     - The hand-off check passes the spare flip-flops' tied clock pins, but
+       ``make test-handoff`` never showed that it passes them and nothing
+       else.
+     - minor
+     - ``make test-handoff`` runs the check on the netlist as it is (it must
+       pass and note the spares) and on three copies in which an ordinary
+       register's clock pin is tied to a tie cell, tied to ``1'b0`` or left
+       open (each must fail, naming the pin). The check names the first
+       unclocked pin outside the spares.
+     - ``make test-handoff``.
+   * - F3
+     - The area target of 1.4 (911,000 um2) was missed by 16,764 um2.
+     - medium
+     - Specification, *Area*: the causes that release 1.5 attacks and what
+       each gave.
+     - ``make area-table`` on the release run's layout.
+   * - B1
+     - Above the first branches every zone had to fit in 800 um, while both
+       nets have loads over the whole core: once a level's cells lie further
+       apart, each zone holds one cell, and the loop that stops at eight
+       cells never ends.
+     - blocker
+     - The levels above the first branches take four cells within twice the
+       span of the level below, and halves once a level spans 1,200 um, down
+       to one cell; the script stops after 16 levels.
+     - ``make test-fanout-trees``: zones that never merge stop the script.
+       Every layout prints its levels (six to eight).
+   * - B2
+     - The removal check at ff gets less delay from a shorter tree, and the
+       hold repair cannot pad untouchable nets (1.4: +0.122 ns at an intake
+       presence bit).
+     - major
+     - None in the script: the core reset's source, multiplexer and root
+       repeaters stay with the repairs, and the tree's own levels add delay.
+     - ``make high-fanout`` on the release layout gives the removal slack at
+       ff.
+   * - B3
+     - Loads behind an odd count of inverters hang behind one ``inv_4`` whose
+       net is untouchable; spread out, that net breaks the 0.75 ns slew limit
+       with no repair allowed.
+     - major
+     - The inverter stands amid its own tree's top cells, so its net is
+       short; the eight such loads of the core reset take one leaf.
+     - The routed slew report and sign-off's slew and capacitance checks.
+   * - B4
+     - Connecting a pin to an untouchable net is refused, which could stop
+       the antenna repair or a metal change that gives a spare flip-flop the
+       core reset; the tree's cells had no supply connections until the
+       clock tree step.
+     - major
+     - The script connects supplies before it marks the tree. The routing
+       stage's antenna repair found no violation on a tree net in the trials;
+       a metal change that joins a reset leaf must clear that leaf's flag
+       (section *Spare cells*).
+     - The routing stage's antenna report and sign-off's antenna and LVS
+       checks on the release run.
+   * - B5
+     - A tree cell at its loads' centre may land on a macro or its halo, and
+       legalization then moves it; no repair may fix the slew afterwards.
+     - medium
+     - Leaves within 250 um, first branches within 600 um, and a repeater
+       halfway along every branch longer than 700 um; the trial runs that
+       had tree nets over the limit set these spans.
+     - The placement, clock tree and routed slew reports of every trial,
+       and sign-off's slew check.
+   * - B6
+     - Sign-off holds ``scan_en`` and ``test_mode`` constant, so nothing that
+       fails times the ``scan_en`` tree or the ``test_mode`` bypass against
+       the tester's edges; the plan left the capture timing unstated.
+     - medium
+     - The integration notes give ``scan_en``'s settling time (the 20 ns
+       bound of the flow's mode with the test ports free) and state that
+       ``scan_en`` must be stable for that long before and after the capture
+       edge. Sign-off's modes are unchanged.
+     - Open: no test of the tester's timing; ``make high-fanout`` reports the
+       free mode's slack.
+   * - B7
+     - The trees could cost more area than the 1.4 repair's (8,576 um2).
+     - minor
+     - The specification's *Area* section gives the trees' area against
+       1.4's on a row of its own.
+     - ``make high-fanout`` and ``make area-table`` on the release layout.
+   * - B8
+     - The script removed the old buffers' nets without checking for a port
+       or an untouchable mark, and never compared the loads it reconnected
+       with those it found.
+     - minor
+     - It stops on a port or an untouchable cell or net on the old tree, and
+       when the new tree reaches other loads or polarities than the old.
+     - ``make test-fanout-trees``: a tree that drops a load and an old
+       buffer marked untouchable each stop the script.
