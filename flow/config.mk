@@ -132,7 +132,8 @@ export SPARE_ROW_WIDTH = 24
 # within TREE_LEAF_SPAN um (half-perimeter), the first branches at most TREE_BRANCH_FANOUT cells
 # within TREE_BRANCH_SPAN um, the levels above four within twice the span below up to
 # TREE_TOP_SPAN um, then two, up to a single cell; a branch more than TREE_REPEAT_SPAN um from
-# its driver gets a repeater halfway.
+# its driver gets a repeater halfway. A reset net's other loads hang behind a TREE_OTHER_BUFFER
+# of their own.
 export TREE_PORTS = scan_en
 export TREE_RESET_PINS = 256
 export TREE_LEAF_LOADS = 24
@@ -140,11 +141,12 @@ export TREE_LEAF_SPAN = 250
 export TREE_BRANCH_FANOUT = 8
 export TREE_BRANCH_SPAN = 600
 export TREE_TOP_SPAN = 1200
-export TREE_REPEAT_SPAN = 700
+export TREE_REPEAT_SPAN = 500
 export TREE_LEAF_CELL = sky130_fd_sc_hd__buf_6
 export TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_8
 export TREE_TOP_CELL = sky130_fd_sc_hd__buf_16
 export TREE_INVERTER_CELL = sky130_fd_sc_hd__inv_4
+export TREE_OTHER_BUFFER = sky130_fd_sc_hd__buf_4
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -5,14 +5,17 @@
 # TREE_LEAF_SPAN; a leaf buffer stands at each zone's centre of loads. The leaf buffers are zoned
 # in the same way, at most TREE_BRANCH_FANOUT to a branch buffer within TREE_BRANCH_SPAN; the
 # levels above take four cells within twice the span below, up to TREE_TOP_SPAN, and then halves,
-# until one cell is left. It hangs on the original net, whose driver the repairs may still size
-# or buffer. A branch cell farther than TREE_REPEAT_SPAN from its driver gets a repeater halfway,
-# and the branches' nets are routed at twice the spacing.
-# The tree's cells and nets are then marked untouchable, so that neither the slew repair nor the
-# setup repair rebuilds them.
+# until one cell is left. A trunk of repeaters at most TREE_REPEAT_SPAN apart takes the signal
+# from beside the net's driver to that cell. A branch cell farther than TREE_REPEAT_SPAN from its
+# driver gets a repeater halfway, and the branches' and the trunk's nets are routed at twice the
+# spacing. The tree's cells and nets, and the driver's own net, are then marked untouchable, so
+# that neither the slew repair nor the setup repair rebuilds them; the repairs may still size the
+# driver.
 #
 # Planned nets: the net of each port in TREE_PORTS (behind its port buffer), and every net that
-# reaches more than TREE_RESET_PINS asynchronous reset or set pins.
+# reaches more than TREE_RESET_PINS asynchronous reset or set pins. On a reset net the tree takes
+# the reset and set pins alone; its other loads, data inputs of logic that reads the reset, hang
+# behind a buffer (or an inverter) of their own beside the driver, for the timing repair.
 
 # Loads of a net: its input pins
 proc tree_loads {net} {
@@ -59,6 +62,18 @@ proc tree_leaves {net {parity 0}} {
         }
     }
     return [list $leaves $cells]
+}
+
+# Centre of a net's driver, a cell or a port, in database units
+proc tree_driver_centre {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [tree_centre [$iterm getInst]] }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "fanout_trees: [$net getName] has no driver"
 }
 
 # Centre of a placed instance, in database units
@@ -183,14 +198,35 @@ proc tree_build {net loads prefix} {
             set span [expr {1 << 40}]
         }
     }
-    foreach item $items { [lindex $item 2] connect $net }
-    puts "fanout_trees: [$net getName] ($prefix): [llength $loads] loads, [llength $cells] buffers on $level levels"
+    # A trunk of repeaters from the net's driver to the top cell: the first beside the driver, the
+    # others at most TREE_REPEAT_SPAN apart
+    lassign [lindex $items 0] top_x top_y top_pin
+    lassign [tree_driver_centre $net] drive_x drive_y
+    set reach [expr {abs($top_x - $drive_x) + abs($top_y - $drive_y)}]
+    set stages [expr {max(1, int(ceil($reach / ($::env(TREE_REPEAT_SPAN) * $dbu))))}]
+    set from $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name "${prefix}_trunk$stage"
+        set repeater [odb::dbInst_create $block [$db findMaster $::env(TREE_TOP_CELL)] $name]
+        set trunk_net [odb::dbNet_create $block "${name}_net"]
+        [$repeater findITerm A] connect $from
+        [$repeater findITerm X] connect $trunk_net
+        set share [expr {double($stage) / $stages}]
+        tree_place $repeater [expr {round($drive_x + $share * ($top_x - $drive_x))}] \
+            [expr {round($drive_y + $share * ($top_y - $drive_y))}]
+        lappend cells $repeater
+        lappend nets $trunk_net
+        lappend ::tree_branch_nets $trunk_net
+        set from $trunk_net
+    }
+    $top_pin connect $from
+    puts "fanout_trees: [$net getName] ($prefix): [llength $loads] loads, [llength $cells] buffers on $level levels and a trunk of $stages"
     return [list $cells $nets]
 }
 
 # Plan one net: take out the buffers and inverters that synthesis and placement put on it, and
 # build a tree for the loads of each polarity, the inverted ones behind one inverter
-proc plan_tree {net prefix} {
+proc plan_tree {net prefix {tree_pins {}}} {
     set block [ord::get_db_block]
     lassign [tree_leaves $net] leaves old_cells
     foreach cell $old_cells {
@@ -202,31 +238,47 @@ proc plan_tree {net prefix} {
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $out
     }
+    # Loads by polarity; with tree_pins given, the other loads stay with the repairs
     set loads {{} {}}
+    set others {{} {}}
     foreach leaf $leaves {
         lassign $leaf iterm parity
-        lset loads $parity [concat [lindex $loads $parity] [list $iterm]]
+        if {[llength $tree_pins] && [[$iterm getMTerm] getName] ni $tree_pins} {
+            lset others $parity [concat [lindex $others $parity] [list $iterm]]
+        } else {
+            lset loads $parity [concat [lindex $loads $parity] [list $iterm]]
+        }
     }
-    lassign [tree_build $net [lindex $loads 0] $prefix] cells nets
+    set cells {}
+    set nets {}
+    if {[llength [lindex $loads 0]]} { lassign [tree_build $net [lindex $loads 0] $prefix] cells nets }
     if {[llength [lindex $loads 1]]} {
         set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TREE_INVERTER_CELL)] ${prefix}_inv]
         set inverted [odb::dbNet_create $block ${prefix}_inv_net]
         [$inverter findITerm A] connect $net
         [$inverter findITerm Y] connect $inverted
+        # The inverter stands at the net's driver, and its own trunk takes the signal on
+        tree_place $inverter {*}[tree_driver_centre $net]
         lassign [tree_build $inverted [lindex $loads 1] ${prefix}_n] inv_cells inv_nets
-        # The inverter stands amid its tree's top cells; the net to it is left to the repairs
-        set sx 0
-        set sy 0
-        set top [lsearch -all -inline -not [lmap iterm [$inverted getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
-        foreach iterm $top {
-            lassign [tree_centre [$iterm getInst]] x y
-            incr sx $x
-            incr sy $y
-        }
-        tree_place $inverter [expr {$sx / [llength $top]}] [expr {$sy / [llength $top]}]
         lappend cells $inverter {*}$inv_cells
         lappend nets $inverted {*}$inv_nets
     }
+    # The other loads hang behind a buffer of their own at the driver, those of the other polarity
+    # behind an inverter, for the repairs; the driver's own net then holds the trunks alone
+    foreach parity {0 1} kind {buf inv} master [list $::env(TREE_OTHER_BUFFER) $::env(TREE_INVERTER_CELL)] {
+        if {![llength [lindex $others $parity]]} continue
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_other_$kind]
+        set cell_net [odb::dbNet_create $block ${prefix}_other_${kind}_net]
+        [$cell findITerm A] connect $net
+        foreach iterm [$cell getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $cell_net } }
+        foreach iterm [lindex $others $parity] {
+            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+            $iterm connect $cell_net
+        }
+        tree_place $cell {*}[tree_driver_centre $net]
+    }
+    lappend nets $net
+    puts "fanout_trees: [$net getName]: [llength [concat {*}$others]] other loads left to the repairs"
     # Every load found must hang on the new tree, at its own polarity
     set found [lsort [lmap leaf $leaves { list [[lindex $leaf 0] getId] [lindex $leaf 1] }]]
     set built [lsort [lmap leaf [lindex [tree_leaves $net] 0] { list [[lindex $leaf 0] getId] [lindex $leaf 1] }]]
@@ -263,7 +315,7 @@ proc planned_tree_nets {} {
             if {[[[lindex $leaf 0] getMTerm] getName] in {RESET_B SET_B}} { incr resets }
         }
         if {$resets > $::env(TREE_RESET_PINS) && ![dict exists $planned [$net getName]]} {
-            dict set planned [$net getName] [list $net "tree_reset$index"]
+            dict set planned [$net getName] [list $net "tree_reset$index" {RESET_B SET_B}]
             incr index
         }
     }
