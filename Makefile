@@ -236,7 +236,7 @@ high-fanout: final $(if $(filter eco,$(REVISION)),$(BUILD)/constraints/$(DESIGN)
 # The table on a report that lost a column, and on two reports that disagree on a tree, which must stop it
 test-high-fanout: high-fanout
 	@mkdir -p $(BUILD)/checks/high_fanout
-	cut -f 1-12 $(HF_BUILD)/final/high_fanout/ss.func.tsv > $(BUILD)/checks/high_fanout/ss.func.tsv
+	cut -f 1-16 $(HF_BUILD)/final/high_fanout/ss.func.tsv > $(BUILD)/checks/high_fanout/ss.func.tsv
 	! $(PYTHON) scripts/high_fanout_table.py $(BUILD)/checks/high_fanout/ss.func.tsv > $(BUILD)/checks/high_fanout/cut.log 2>&1
 	grep -q "unexpected columns" $(BUILD)/checks/high_fanout/cut.log
 	cp $(HF_BUILD)/final/high_fanout/ss.func.tsv $(BUILD)/checks/high_fanout/ss.func.tsv

@@ -4,9 +4,9 @@
 # every buffer and inverter reached from it; its loads are the other input pins reached. Every
 # root with more than HF_MIN_LOADS loads, or more than HF_RESET_PINS asynchronous reset and set pins
 # among them, gets one line a run: loads by unit, tree cells and their
-# area, levels, the longest chain of tree cells with its routed wire, and the worst late and
-# early slack over its loads (recovery and removal on reset pins, setup and hold elsewhere) at
-# the corner and in the mode loaded. One corner a run, as with several corners loaded the fast
+# area, levels, the longest chain of tree cells with its routed wire, and the worst recovery and
+# removal slack over its reset and set pins and the worst setup and hold slack over its other
+# loads, at the corner and in the mode loaded. One corner a run, as with several corners loaded the fast
 # corner gets the slow delays.
 #
 # Inputs (environment): INPUT_DB, CORNERS (one corner), SDC_FILE, HF_SPEF (that corner's
@@ -156,7 +156,7 @@ foreach net [$block getNets] {
 
 set out [open $::env(HF_OUT) w]
 puts $out "# High-fanout nets at $corner in mode $mode, from [file tail $::env(INPUT_DB)]"
-puts $out "# net\tdriver\tdriver master\tloads\tloads by unit\ttree cells\ttree area um2\tlevels\tlongest chain wire um\tworst late slack ns\tlate endpoint\tworst early slack ns\tearly endpoint"
+puts $out "# net\tdriver\tdriver master\tloads\tloads by unit\ttree cells\ttree area um2\tlevels\tlongest chain wire um\trecovery slack ns\trecovery endpoint\tremoval slack ns\tremoval endpoint\tsetup slack ns\tsetup endpoint\thold slack ns\thold endpoint"
 foreach root $roots {
     lassign $root net driver_name driver_master
     set units [dict create]
@@ -166,41 +166,43 @@ foreach root $roots {
     set levels 0
     set chain_wire 0.0
     walk_tree $net 0 0.0
-    set late ""
-    set late_pin "-"
-    set early ""
-    set early_pin "-"
+    # Worst slack by check: recovery and removal at reset and set pins, setup and hold elsewhere
+    set worst [dict create]
     set clock_pins 0
     foreach iterm $loads {
         # A clock net's loads are clock pins, whose slack is that of the paths that they launch
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GATE}} {
+        set pin_name [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin_name in {CLK GATE}} {
             incr clock_pins
             continue
         }
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set name "[[$iterm getInst] getName]/$pin_name"
         set pin [get_pins -quiet $name]
         if {$pin eq ""} { error "high_fanout: no timing pin for $name" }
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && abs($slack) < 1e6 && ($late eq "" || $slack < $late)} {
-            set late $slack
-            set late_pin $name
+        set kinds [expr {$pin_name in {RESET_B SET_B} ? {recovery removal} : {setup hold}}]
+        foreach kind $kinds property {slack_max slack_min} {
+            set slack [get_property $pin $property]
+            if {$slack eq "" || abs($slack) >= 1e6} continue
+            if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+                dict set worst $kind [list $slack $name]
+            }
         }
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && abs($slack) < 1e6 && ($early eq "" || $slack < $early)} {
-            set early $slack
-            set early_pin $name
+    }
+    set slacks {}
+    foreach kind {recovery removal setup hold} {
+        if {$clock_pins == [llength $loads]} {
+            lappend slacks clock -
+        } elseif {[dict exists $worst $kind]} {
+            lassign [dict get $worst $kind] slack name
+            lappend slacks [format %.3f $slack] $name
+        } else {
+            lappend slacks untimed -
         }
     }
     set by_unit {}
     foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] { lappend by_unit "$unit=$count" }
-    set fmt_late [expr {$late eq "" ? "untimed" : [format %.3f $late]}]
-    set fmt_early [expr {$early eq "" ? "untimed" : [format %.3f $early]}]
-    if {$clock_pins == [llength $loads]} {
-        set fmt_late "clock"
-        set fmt_early "clock"
-    }
     puts $out [join [list [$net getName] $driver_name $driver_master [llength $loads] [join $by_unit ,] $cells \
-        [format %.1f $area] $levels [format %.1f $chain_wire] $fmt_late $late_pin $fmt_early $early_pin] "\t"]
+        [format %.1f $area] $levels [format %.1f $chain_wire] {*}$slacks] "\t"]
 }
 close $out
 puts "high_fanout: [llength $roots] nets with more than $min_loads loads in $::env(HF_OUT)"

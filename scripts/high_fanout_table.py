@@ -9,9 +9,10 @@ import argparse
 import os
 import sys
 
+CHECKS = ["recovery", "removal", "setup", "hold"]
 COLUMNS = ["net", "driver", "driver master", "loads", "loads by unit", "tree cells", "tree area um2",
-           "levels", "longest chain wire um", "worst late slack ns", "late endpoint",
-           "worst early slack ns", "early endpoint"]
+           "levels", "longest chain wire um"] + [f"{check} {part}" for check in CHECKS
+                                                 for part in ("slack ns", "endpoint")]
 TREE = ["driver", "driver master", "loads", "loads by unit", "tree cells", "tree area um2", "levels",
         "longest chain wire um"]
 
@@ -61,7 +62,7 @@ def main():
                     sys.exit(f"high_fanout_table: {net}: {column} differs between {runs[0][0]} and {run}")
 
     print(f"High-fanout nets ({len(nets)}), trees traced through buffers and inverters; slack in ns, "
-          "late = setup or recovery, early = hold or removal, worst over the net's loads")
+          "worst over the net's reset and set pins (recovery, removal) and over its other loads (setup, hold)")
     for net in sorted(nets, key=lambda n: -int(runs[0][1][n]["loads"])):
         row = runs[0][1][net]
         print()
@@ -72,8 +73,9 @@ def main():
         print(f"  loads by unit: {row['loads by unit'].replace(',', ', ')}")
         for run, rows in runs:
             entry = rows[net]
-            print(f"  {run:10s} late {entry['worst late slack ns']:>8s} at {entry['late endpoint']}")
-            print(f"  {'':10s} early {entry['worst early slack ns']:>7s} at {entry['early endpoint']}")
+            for index, check in enumerate(CHECKS):
+                label = run if index == 0 else ""
+                print(f"  {label:10s} {check:8s} {entry[check + ' slack ns']:>8s} at {entry[check + ' endpoint']}")
 
 
 if __name__ == "__main__":
