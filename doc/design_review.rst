@@ -528,8 +528,8 @@ first (F1 to F3), then the review's (B1 to B8).
        hold repair cannot pad untouchable nets (1.4: +0.122 ns at an intake
        presence bit).
      - major
-     - None in the script: the core reset's source, multiplexer and root
-       repeaters stay with the repairs, and the tree's own levels add delay.
+     - None in the script: the tree's own levels and trunk add delay; in the
+       trials the removal slack at ff stayed near 1 ns (run 23).
      - ``make high-fanout`` on the release layout gives the removal slack at
        ff.
    * - B3
@@ -537,8 +537,12 @@ first (F1 to F3), then the review's (B1 to B8).
        net is untouchable; spread out, that net breaks the 0.75 ns slew limit
        with no repair allowed.
      - major
-     - The inverter stands amid its own tree's top cells, so its net is
-       short; the eight such loads of the core reset take one leaf.
+     - On the core reset the tree takes the reset and set pins alone; the
+       eight inverted loads are data inputs, and hang with the ten others
+       behind a buffer or an inverter of their own beside the driver, which
+       the repairs may size and buffer. An inverted tree, where one is
+       needed, starts at an inverter beside the driver and has its own
+       trunk.
      - The routed slew report and sign-off's slew and capacitance checks.
    * - B4
      - Connecting a pin to an untouchable net is refused, which could stop
@@ -556,9 +560,10 @@ first (F1 to F3), then the review's (B1 to B8).
      - A tree cell at its loads' centre may land on a macro or its halo, and
        legalization then moves it; no repair may fix the slew afterwards.
      - medium
-     - Leaves within 250 um, first branches within 600 um, and a repeater
-       halfway along every branch longer than 700 um; the trial runs that
-       had tree nets over the limit set these spans.
+     - Leaves within 250 um, first branches within 600 um, a repeater
+       halfway along every branch longer than 500 um, and a trunk of
+       repeaters at most 500 um apart from the driver; the trials that had
+       tree nets over the limit set these spans (run 23).
      - The placement, clock tree and routed slew reports of every trial,
        and sign-off's slew check.
    * - B6

@@ -693,20 +693,31 @@ Planned distribution (release 1.5). Release 1.5 builds the trees of the core
 reset and ``scan_en`` itself, by ``flow/fanout_trees.tcl``, at placement: after
 the global placement and before the first slew repair, on the loads' placed
 positions. The script takes out the buffers and inverters that synthesis and
-the timing-driven placement put on the net, cuts the loads into zones by
+the timing-driven placement put on the net, and cuts the loads into zones by
 halving the longer side at the median until a zone holds at most 24 loads
-within 250 um (half-perimeter), and puts a ``buf_6`` at each zone's centre of
+within 250 um (half-perimeter); a ``buf_6`` stands at each zone's centre of
 loads. The leaf buffers are zoned the same way, at most eight to a ``buf_8``
-within 800 um, level by level, until eight or fewer cells hang on the original
-net. Loads that the net reached through an odd count of inverters get their own
-tree behind one inverter. The tree's cells and nets are then marked
-untouchable, so no later repair rebuffers or resizes them; the original net,
-with at most nine loads, is left to the repairs, which may size its driver.
-The expected result is four to five levels and about 160 cells for the core
-reset and about 600 for ``scan_en``, with the reset's recovery slack at ss well
-over 1 ns, so that the worst setup path at ss is a register or port path. The
-removal slack falls with the shorter tree; it must stay positive at ff, with
-the hold margin that the repair keeps elsewhere.
+within 600 um; the levels above take four ``buf_16`` within twice the span of
+the level below, and halves once a level spans 1,200 um, down to one cell. A
+trunk of ``buf_16`` repeaters, the first beside the net's driver and the others
+at most 500 um apart, takes the signal to that cell, and a branch longer than
+500 um gets a repeater halfway. The branches' and the trunk's nets are routed
+at twice the spacing of their layers, since at the layers' own spacing the
+router found the core reset's top branches open to a glitch of 0.6 of the
+supply from switching neighbours. The tree's cells and nets, and the driver's
+own net, are then marked untouchable, so no later repair rebuffers or resizes
+them; the repairs may still size the driver.
+
+On the core reset the tree takes the 2,135 reset and set pins alone. Its 18
+other loads are data inputs of logic that reads the reset (the gate enables of
+the register file and the intake, a few state bits): they hang behind a
+``buf_4`` (or, for the inverted ones, an ``inv_4``) of their own beside the
+driver, and the timing repair serves them as any data path. The expected
+result is about 180 cells on six levels and a short trunk for the core reset
+and about 640 on eight levels for ``scan_en``, with the reset's recovery slack
+at ss over 2 ns, so that the worst setup path at ss is a register or port path.
+The removal slack falls with the shorter tree; it must stay positive at ff,
+with the hold margin that the repair keeps elsewhere.
 
 ``test_mode`` selects ``rst_n`` in place of the synchronizer's output at the
 same multiplexer, so the same tree serves the bypass; its bound is the 20 ns
@@ -729,6 +740,15 @@ first stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a
 wrapper, with their test enable on ``scan_en``. In ``test_mode`` the reset
 synchronizers are bypassed and every macro is deselected. ``scan_out`` is low
 until scan is inserted.
+
+From release 1.5 ``scan_en`` reaches the 10,436 scan-enable pins of the scan
+flip-flops and clock gates through a planned tree (*High-fanout nets*), built
+at placement and kept from the repairs. Sign-off holds ``scan_en`` constant in
+both of its modes, so the tree is timed only in the flow's functional mode with
+the test ports free, against the 20 ns bound of the test ports: ``scan_en``
+must settle at every pin within that bound before a capture edge, and must not
+change within it after one. The tree meets the 0.75 ns slew limit of the
+design at every pin.
 
 Power
 -----
@@ -1345,6 +1365,11 @@ three or four of the others. The flip-flops are of the kind that synthesis
 gives the RTL's registers with an asynchronous reset (``dfrtp``, before the
 scan swap); they are no scan flip-flops, so a register built from one is off
 the scan chains, and the change that uses it lists the loss of coverage.
+From release 1.5 the core reset reaches its loads through a planned tree whose
+cells and nets are marked untouchable (*High-fanout nets*). A change that
+gives a spare flip-flop the core reset joins its reset pin to the nearest
+leaf net of that tree, and must first clear that net's mark, or the layout
+tool refuses the connection.
 
 The 34 clusters hold 918 cells: 748 gates and flip-flops, 34 ties and 136
 diodes. That is 1.09% of the 84,461 synthesized cells, and 5,956 um2 of cell
