@@ -215,11 +215,11 @@ area-table: final
 	    --nets --cones --slacks $(AREA_BUILD)/final/place_slacks.txt --csv $(AREA_BUILD)/final/area.csv \
 	    | tee $(AREA_BUILD)/final/area.rpt
 
-# High-fanout nets of the final layout, traced through their trees, with their slack at ss and ff in
+# High-fanout nets of the final layout, traced through their trees, with their slack at ss, tt and ff in
 # the functional mode (test ports held, as sign-off holds them), the flow's functional mode (test
 # ports free) and scan shift; each corner and mode in a session of its own. AREA_BUILD as above;
 # with REVISION=eco, the ECO revision's layout.
-HF_RUNS = ss.func ff.func ss.free ff.free ss.shift ff.shift
+HF_RUNS = ss.func tt.func ff.func ss.free tt.free ff.free ss.shift tt.shift ff.shift
 HF_BUILD = $(if $(filter eco,$(REVISION)),$(BUILD),$(AREA_BUILD))
 HF_SDC = $(if $(filter eco,$(REVISION)),$(BUILD)/constraints,constraints)
 high-fanout: final $(if $(filter eco,$(REVISION)),$(BUILD)/constraints/$(DESIGN).shift.sdc)

@@ -633,7 +633,7 @@ its buffers and inverters to the loads, and lists each one with more than 256
 loads, or more than 16 reset and set pins. For each it gives the loads by
 unit, the tree's cells and their area, its levels, the longest chain of tree
 cells with its routed wire, and the worst late and early slack over the loads
-(recovery and removal on reset pins, setup and hold elsewhere) at ss and at ff,
+(recovery and removal on reset pins, setup and hold elsewhere) at ss, tt and ff,
 each corner in a session of its own, in three modes: functional with the test
 ports held low (as sign-off times it), functional with the test ports free (as
 the flow times it) and scan shift. Release 1.4 (run 21's layout) built them so:
@@ -730,6 +730,45 @@ above (160 ns minimum, first transfer after the release) stand as they are.
 The ``presetn`` side (41 loads, one level, over 18 ns of recovery slack) and
 the five data-select nets (over 0.9 ns of setup slack at ss) stay with the
 repairs; the clock nets stay with the clock tree builder.
+
+Result (release 1.5, run 24's base layout; ``make high-fanout`` on the flow's
+own extraction, which reads setup 0.2 to 0.3 ns worse than sign-off):
+
+.. list-table:: Planned trees of release 1.5; slack in ns at ss / tt / ff, functional mode
+   :header-rows: 1
+
+   * - net
+     - cells, area
+     - levels (longest chain)
+     - recovery
+     - removal
+     - setup and hold at its other loads
+   * - core reset, 2,135 reset and set pins and 18 data loads
+     - 185 cells, 2,440 um2: 139 ``buf_6`` leaves, 24 ``buf_8``, 16 ``buf_16``
+       branches and repeaters, a trunk of 2, the data loads' buffer and
+       inverter
+     - 10 from the multiplexer (7,865 um of wire)
+     - +2.780 / +5.695 / +6.880
+     - +3.216 / +1.714 / +1.080
+     - setup +4.205 / +6.570 / +7.479, hold +2.888 / +1.425 / +0.853
+   * - ``scan_en``, 10,436 scan-enable pins
+     - 642 cells, 8,312 um2: 517 ``buf_6`` leaves, 76 ``buf_8``, 49 ``buf_16``
+       branches, repeaters and a trunk of 3
+     - 14 from the port (9,223 um of wire)
+     - constant in sign-off's modes
+     - constant
+     - against the 20 ns bound with the test ports free: +4.741 / +9.464 /
+       +11.558; 5.9 ns from the port to the last pin at ss, 2.1 ns at ff
+
+Against release 1.4 the core reset's tree has 185 cells in place of 267 and
+10 levels in place of 38, and its worst recovery at ss rose from +0.258 to
++2.780 ns on the same extraction; its removal at ff from +0.122 to +1.080 ns.
+``scan_en``'s tree has 642 cells in place of 1,016 and 14 levels in place of
+22, but 8,312 um2 in place of 6,305: its leaves are bound by the 0.75 ns slew
+limit, and each of the 24 loads of a leaf is a scan-enable pin spread over up
+to 250 um. The two trees together take 10,752 um2 against 8,576 um2 at 1.4.
+The ``presetn`` side is as at 1.4 (41 loads, 2 cells, removal +0.128 ns at
+ff).
 
 Test
 ----
@@ -951,7 +990,7 @@ unit of the nearest register, macro or output port that they drive. With
 ``AREA_BUILD`` it counts another build, such as release 1.2 rebuilt from its
 commit (run 19).
 
-.. list-table:: Standard cells of the base by cause (um2): release 1.2 (run 19) and 1.4 (run 21)
+.. list-table:: Standard cells of the base by cause (um2): release 1.2 (run 19), 1.4 (run 21) and 1.5 (run 24)
    :header-rows: 1
 
    * - cause
@@ -959,19 +998,27 @@ commit (run 19).
      - 1.2 area
      - 1.4 cells
      - 1.4 area
+     - 1.5 cells
+     - 1.5 area
    * - synthesized logic kept, at its synthesized size
      - 67,565
      - 584,154
      - 58,210
      - 536,610
+     - 59,654
+     - 547,689
    * - of which the eight lanes
      - 42,892
      - 320,651
      - 36,468
      - 292,277
+     - 37,584
+     - 301,354
    * - scan flip-flops in place of plain ones
      - (10,407)
      - +65,154
+     - (10,409)
+     - +65,166
      - (10,409)
      - +65,166
    * - sizing of kept cells, up and down
@@ -979,47 +1026,74 @@ commit (run 19).
      - +14,165
      - (11,117)
      - +8,219
+     - (12,227)
+     - +9,220
    * - clock tree, clock gates and ties
      - 1,487
      - 21,061
      - 2,175
      - 22,004
+     - 1,018
+     - 18,848
+   * - planned trees of the core reset and ``scan_en``
+     - -
+     - -
+     - -
+     - -
+     - 825
+     - 10,744
    * - slew, capacitance and fanout repair
      - 1,131
      - 7,117
      - 1,200
      - 8,011
+     - 1,053
+     - 7,776
    * - setup repair buffers
      - 19,067
      - 115,792
      - 16,242
      - 99,708
+     - 14,083
+     - 84,532
    * - hold repair
      - 118
      - 491
      - 94
      - 369
+     - 76
+     - 318
    * - port buffers
      - 125
      - 898
      - 147
      - 1,050
+     - 127
+     - 848
    * - antenna buffers and diodes
      - 188
      - 1,278
      - 208
      - 1,225
+     - 180
+     - 1,007
    * - rebuilt cones, as built
      - 31,163
      - 174,107
      - 32,034
      - 179,446
+     - 29,843
+     - 167,259
    * - the synthesized cells that they replaced (not added)
      - (16,867)
      - (130,190)
      - (31,129)
      - (218,925)
+     - (29,685)
+     - (207,846)
    * - spare clusters
+     - 918
+     - 5,956
      - 918
      - 5,956
      - 918
@@ -1029,6 +1103,8 @@ commit (run 19).
      - 990,172
      - 111,228
      - 927,764
+     - 107,777
+     - 919,364
 
 Synthesis built 84,461 cells of 714,858 um2 at 1.2 and 89,368 cells of 756,049
 um2 at 1.4, where it plans for the layout's wires (below).
