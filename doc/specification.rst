@@ -746,7 +746,7 @@ own extraction, which reads setup 0.2 to 0.3 ns worse than sign-off):
    * - core reset, 2,135 reset and set pins and 18 data loads
      - 185 cells, 2,440 um2: 139 ``buf_6`` leaves, 24 ``buf_8``, 16 ``buf_16``
        branches and repeaters, a trunk of 2, the data loads' buffer and
-       inverter
+       inverter (which the repairs resized), and 2 repair buffers behind them
      - 10 from the multiplexer (7,865 um of wire)
      - +2.780 / +5.695 / +6.880
      - +3.216 / +1.714 / +1.080
