@@ -1265,6 +1265,35 @@ of one flow spread by about 10,000 um2 (run 20), more than some of these
 savings, so each fix is judged over three placements drawn with different
 seeds.
 
+Result of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's base holds 919,364 um2 of standard cells (run 24), 8,400 um2
+less than release 1.4 and 8,364 um2 (0.9%) above the target, which stays open.
+Of the three attempts at the causes above (run 23), sizing the flip-flops at
+the cause gave what it was built for: over three placements drawn with
+different seeds it took 7,000 um2 of setup buffers away for 3,000 um2 of
+register area and 0.1 ns more setup, but the cones that the repair rebuilds
+and the logic it keeps moved by more than that from draw to draw (918,152 to
+925,622 um2 with it, 919,912 to 935,421 um2 without). Weighting the late nets
+in placement made the layout larger at the clock tree stage and was dropped.
+The planned trees take 10,752 um2 against the 8,576 um2 of the repair's trees
+at 1.4. The release draw is the flow's own (seed 1), not the best of the
+three.
+
+Against 1.4 the setup buffers fell from 99,708 to 84,532 um2 and the clock tree
+from 21,178 to 18,026 um2 (535 leaf buffers in place of 1,649); sizing rose
+from 8,219 to 9,220 um2, and the kept logic and the rebuilt cones traded
+places (547,689 and 167,259 um2 against 536,610 and 179,446). What limits the
+figure: setup buffers behind drivers of drive 1 (44,499 um2, of them 22,804
+behind flip-flops: of the 9,561 flip-flops of drive 1 in the netlist the flow
+sized 2,923 up and the repairs took some 800 back down, and the 1,132 still at
+drive 1 whose outputs span over 200 um in the final placement are all
+buffered, the rough placement having put their loads nearer), scan
+(65,166 um2), and a
+spread between draws of about 17,000 um2, twice the figure's distance from the
+target.
+
 Floorplan
 ---------
 
