@@ -103,43 +103,44 @@ Clocks and port budgets
 ``clk`` enters at the west edge, runs on a trunk to the middle of the core
 and reaches every register and SRAM clock pin through a balanced tree.
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. The
-ECO revision has the base's clock tree, cell for cell. Its mean arrival at ss
-is 0.7 ps earlier than the base's (3.9235 against 3.9242 ns), from the
-rerouted signal wires beside the tree.
+ECO revision has the base's clock tree, cell for cell; its mean arrivals match
+the base's to the picosecond but for ``pclk`` at ff (0.218 against 0.217 ns),
+from the rerouted signal wires beside the tree.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` at the port registers, 1.2
      - ``clk`` at the port registers, 1.4
-     - ``clk`` latest pin and skew, 1.4
-     - ``pclk``, 1.4
+     - ``clk`` at the port registers, 1.5
+     - ``clk`` latest pin and skew, 1.5
+     - ``pclk``, 1.5
    * - ss_100C_1v60
-     - 3.88 ns
      - 3.92 ns
-     - 4.27 and 0.33 ns
-     - 0.57 ns
+     - 3.77 ns
+     - 4.12 and 0.28 ns
+     - 0.54 ns
    * - tt_025C_1v80
-     - 2.18 ns
      - 2.15 ns
-     - 2.34 and 0.20 ns
-     - 0.33 ns
+     - 2.08 ns
+     - 2.27 and 0.18 ns
+     - 0.31 ns
    * - ff_n40C_1v95
-     - 1.46 ns
      - 1.43 ns
-     - 1.57 and 0.15 ns
-     - 0.23 ns
+     - 1.39 ns
+     - 1.52 and 0.13 ns
+     - 0.22 ns
 
 The insertion that the neighbours must match is the mean arrival at the
 port registers (``make handoff`` writes it into the hand-off constraints). The
 latest pin and the skew cover every register and SRAM clock pin (``make
-clock-check``, with 5% OCV on both ends, so the skew is a bound). Release 1.4
-built the tree again for the new outline: the mean arrival at ss is 40 ps
-later than at 1.2 and 30 ps earlier at tt and ff, so a chip balanced to 1.2
-must take the 1.4 figures. The budgets count from the mean arrival, so the
-neighbours must see the same insertion delay as the block. Earlier releases:
-in 1.0.1 the latest arrival at ss was 4.48 ns, at an SRAM's clock pin, with
+clock-check``, with 5% OCV on both ends, so the skew is a bound). Release 1.5
+built the tree again around the new placement: the mean arrival at ss is
+156 ps earlier than at 1.4, 69 ps at tt and 36 ps at ff, so a chip balanced
+to 1.4 must take the 1.5 figures. The budgets count from the mean arrival, so
+the neighbours must see the same insertion delay as the block. Earlier
+releases: 1.4 had 4.27 ns at ss with 0.33 ns of skew; in 1.0.1 the latest
+arrival at ss was 4.48 ns, at an SRAM's clock pin, with
 0.38 ns of skew; 1.1 had 4.33 ns with 0.56 ns, and 1.2 4.28 ns with 0.41 ns.
 
 .. list-table::
@@ -183,25 +184,30 @@ from met5. The ECO revision has the base's grid, strap for strap.
      - release 1.1, base and ECO (run 12)
      - release 1.2, base and ECO (run 14)
      - release 1.4, base (run 21)
+     - release 1.5, base and ECO (run 24)
    * - power in the workload (testbench), tt_025C_1v80
      - 304.3 mW (SRAMs 119.4 mW)
      - 269.0 mW (SRAMs 119.4 mW)
      - 271.8 mW (SRAMs 119.4 mW)
      - 260.1 mW (SRAMs 119.4 mW)
+     - 259.4 mW (SRAMs 119.5 mW)
    * - current per rail
      - 169 mA at 1.8 V
      - 149 mA at 1.8 V
      - 151 mA at 1.8 V
      - 145 mA at 1.8 V
+     - 144 mA at 1.8 V
    * - static drop, VDD
      - 0.80 mV (0.045%)
      - 0.80 mV (0.045%)
      - 0.80 mV (0.045%)
      - 1.03 mV (0.06%)
+     - 1.03 mV (0.06%)
    * - static drop, VSS
      - 1.21 mV (0.067%)
      - 1.21 mV (0.067%)
      - 1.21 mV (0.067%)
+     - 1.20 mV (0.07%)
      - 1.20 mV (0.07%)
 
 The drop sits at the SRAMs, whose 4 mW each is unchanged, so the power
@@ -242,6 +248,9 @@ are open, and they are not timed, since the flip-flops have no clock. They
 appear as cells named ``spare_*`` in the netlists and the GDS, and add their
 leakage to the power. The chip needs nothing of them: they are on no port, no
 clock net and no scan chain.
+A metal change that gives a spare flip-flop the core reset joins its reset
+pin to the nearest leaf net of the planned reset tree (cells and nets named
+``tree_reset0_*``), whose untouchable mark it must clear first.
 
 Register changes of release 1.3
 -------------------------------
@@ -288,6 +297,43 @@ For scan, hold ``rst_n`` and ``presetn`` high and set ``test_mode`` and
 ``clk`` and chain 7 on ``pclk``, from ``scan_in[k]`` to ``scan_out[k]``. In
 ``test_mode`` the reset synchronizers are bypassed and every SRAM is
 deselected.
+
+From release 1.5 the core reset and ``scan_en`` reach their loads through
+trees that the layout plans (specification, *High-fanout nets*). What the
+chip sees of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - input budget
+     - inside the block (base, run 24's layout, flow's extraction)
+   * - ``rst_n``
+     - 4.6 ns against ``clk``'s mean arrival, and at most 20 ns to any
+       flip-flop; asserted at any time, held for 160 ns
+     - two synchronizer stages, then a multiplexer that ``test_mode``
+       switches to the port, a trunk of two repeaters and a tree of ten
+       levels to 2,135 reset and set pins. With ``test_mode`` high the port
+       reaches its last pin 7.5 ns after the pin at ss and 2.6 ns at ff.
+   * - ``presetn``
+     - 4.6 ns against ``pclk``'s mean arrival, at most 20 ns
+     - two synchronizer stages and the repairs' buffers to the APB slave's
+       41 reset pins, as at 1.4
+   * - ``scan_en``
+     - 4.6 ns against ``clk``'s mean arrival, and at most 20 ns to any
+       scan-enable pin
+     - a trunk of three repeaters from beside the pin and a tree of 14
+       levels to 10,436 scan-enable pins: 5.9 ns from the pin to the last
+       one at ss, 2.1 ns at ff
+   * - ``test_mode``
+     - 4.6 ns, at most 20 ns
+     - the repairs' buffers, as at 1.4
+
+Each port is one buffer's input at the block's edge. Sign-off times
+``scan_en`` and ``test_mode`` only as constants, so the chip's test program
+must keep ``scan_en`` stable for 20 ns before and after each capture edge (the
+shift clock's 40 ns period leaves room for it), and must not change
+``test_mode`` while the clocks run.
 
 Estimates
 ---------

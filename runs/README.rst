@@ -249,3 +249,23 @@ decided something has a record beside this table.
      - 0
      - run 21's layouts
      - ``21_release_14.rst``
+   * - 23
+     - 3aa84d4 to 31e06d3, and changes
+     - tree and area trials of release 1.5: whole layouts of the base, each with one change, judged by area, the flow's own routed slack and the trees' slew and levels
+     - flow's own, -0.26 (placement) to +0.18
+     - not read
+     - not read
+     - not read
+     - not read
+     - 910,969 to 935,421
+     - ``23_trials_15.rst``
+   * - 24
+     - 31e06d3
+     - release 1.5: make signoff from a clean checkout, own checks 36 passed, SIGNOFF PASS on both revisions at 259.4 mW, 107 min
+     - +0.392 (base), +0.298 (ECO)
+     - 0
+     - +0.086 (ff, base), +0.086 (ff) (ECO)
+     - 0
+     - 0
+     - 919,364 (base), 920,030 (ECO)
+     - ``24_release_15.rst``

@@ -1,30 +1,30 @@
 name,figure,value
 bonnethead_par,bench_symbol_cycles,210568
-bonnethead_par,cell_area_um2,927764
+bonnethead_par,cell_area_um2,919364
 bonnethead_par,core_area_um2,8.16052e+06
 bonnethead_par,die_area_um2,8.3045e+06
 bonnethead_par,excepted_endpoints,328
 bonnethead_par,exceptions,15
-bonnethead_par,hold_slack_ns,0.089261
+bonnethead_par,hold_slack_ns,0.085804
 bonnethead_par,max_delays_ns,29.3316
 bonnethead_par,period_ns,9.3316
-bonnethead_par,power_mw,260.097
-bonnethead_par,setup_slack_ns,0.389178
+bonnethead_par,power_mw,259.401
+bonnethead_par,setup_slack_ns,0.392035
 bonnethead_par,synth_cells,89368
 bonnethead_par,timed_endpoints,45158
-bonnethead_par,wire_length_um,5.45635e+06
+bonnethead_par,wire_length_um,5.51116e+06
 bonnethead_par_eco,bench_symbol_cycles,210568
-bonnethead_par_eco,cell_area_um2,928435
+bonnethead_par_eco,cell_area_um2,920030
 bonnethead_par_eco,core_area_um2,8.16052e+06
 bonnethead_par_eco,die_area_um2,8.3045e+06
-bonnethead_par_eco,eco_changed_cells_pct,0.202287
+bonnethead_par_eco,eco_changed_cells_pct,0.317316
 bonnethead_par_eco,excepted_endpoints,328
 bonnethead_par_eco,exceptions,15
-bonnethead_par_eco,hold_slack_ns,0.089237
+bonnethead_par_eco,hold_slack_ns,0.086361
 bonnethead_par_eco,max_delays_ns,29.3316
 bonnethead_par_eco,period_ns,9.3316
-bonnethead_par_eco,power_mw,260.116
-bonnethead_par_eco,setup_slack_ns,0.388201
+bonnethead_par_eco,power_mw,259.426
+bonnethead_par_eco,setup_slack_ns,0.298494
 bonnethead_par_eco,synth_cells,89368
 bonnethead_par_eco,timed_endpoints,45158
-bonnethead_par_eco,wire_length_um,5.49236e+06
+bonnethead_par_eco,wire_length_um,5.54576e+06
