@@ -168,9 +168,34 @@ proof covers. The mutant survivors are those of 1.4.
 Both revisions' figures were written to ``runs/signoff.csv`` by run 24 and
 committed in the release commit.
 
+After run 24, in its clone: ``make area-table`` with the table's row for the
+planned trees (commit ``9b42b4b`` and later; run 24's own check had counted
+their 825 cells as unclassified) gave the same total, 919,364.2 um2, with
+10,744.1 um2 on that row; ``make handoff`` rebuilt the hand-off views of both
+revisions (19 files each), with ``clk``'s mean arrival at the registers at
+3.768 / 2.080 / 1.391 ns (ss / tt / ff) in both; and ``make high-fanout``
+at ss, tt and ff (commit ``5ffc332`` added tt; run 24's own check timed ss and
+ff) gave the tree figures above, the same as the trial clone's report on the
+same layout.
+
 Run 25
 ------
 
-Run 25 runs ``signoff run CONFIG --release -j 15`` in run 24's clone, pulled to
-the release commit, on run 24's layouts; its verdicts follow here once it has
-run.
+Run 25 ran ``signoff run CONFIG --release -j 15`` in run 24's clone, pulled to
+the release commit ``b009f9d``, on run 24's layouts: on the base from 07:23:12
+to 08:11:34 UTC (2,902 s) and on the I/O ECO from 08:11:34 to 09:01:16 UTC
+(2,982 s), with the record check comparing every figure with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bonnethead_par: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bonnethead_par_eco: 32 passed; not applicable: rebuilt, levels
+
+Slow checks on the base: ``drc`` 2,882, ``lvs`` 1,512, ``ir`` 906,
+``routing`` 900, ``rtl`` 898, ``power`` 814; on the I/O ECO: ``drc`` 2,963,
+``lvs`` 1,569, ``rtl`` 997, ``ir`` 971, ``routing`` 958, ``power`` 827. The
+hand-off views, the area table and the high-fanout report above were made in
+the same clone while the base's run went on.

@@ -269,3 +269,13 @@ decided something has a record beside this table.
      - 0
      - 919,364 (base), 920,030 (ECO)
      - ``24_release_15.rst``
+   * - 25
+     - b009f9d
+     - release 1.5: sign-off with --release on both revisions, on run 24's layouts, SIGNOFF PASS on both, record 16 of 16 and 17 of 17, 98 min
+     - +0.392 (base), +0.298 (ECO)
+     - 0
+     - +0.086 (ff, both)
+     - 0
+     - 0
+     - run 24's layouts
+     - ``24_release_15.rst``
