@@ -476,7 +476,8 @@ run in CI:
      - -0.34% to +0.39% (bound over every ``THRESH`` in *Clip lanes*)
    * - the same at ``THRESH`` 100
      - -1.30% to +0.44%
-   * - ``ITER`` 0 output against a floating-point inverse DFT
+   * - ``ITER`` 0 output of the MP3 symbol below against a floating-point
+       inverse DFT
      - mean error -0.002, RMS 0.71, worst 2.78 in the last place
 
 A full MP3 symbol (458 carriers, QPSK of amplitude 4,096 a component,
@@ -486,10 +487,10 @@ at ``THRESH`` = 3,293 (1.7 times the unclipped RMS) the ratio is 6.17 dB. The
 first iteration clips 217 samples, the last 320, and all 32 together 9,136.
 These figures come from ``make model``.
 
-Rounding is to nearest with halves to even, so it adds no bias. With
-``THRESH`` = 0 and ``ITER`` = 32 the output differs from ``ITER`` = 0 by at
-most 6 in the last place (3 at ``ITER`` 1), because projection keeps an error
-that lies outward. The mean of a symbol's output stays at the rounding floor:
+Rounding is to nearest with halves to even, so it adds no bias. For that
+symbol, with ``THRESH`` = 0 and ``ITER`` = 32, the output differs from
+``ITER`` = 0 by at most 6 in the last place (3 at ``ITER`` 1), because
+projection keeps an error that lies outward. The mean of a symbol's output stays at the rounding floor:
 the testbench's ``dc_offset`` run measures 0.000 LSB in I and in Q for one
 carrier at ``ITER`` 0, and -0.024 and +0.008 LSB for the full MP3 symbol at
 ``ITER`` 32, which puts bin 0 at 1.6 against a carrier of 5,793.
