@@ -319,3 +319,13 @@ decided something has a record beside this table.
      - 0
      - 923,940 (ECO)
      - ``28_release_16.rst``
+   * - 30
+     - 27ad567
+     - release 1.6: the layouts rebuilt (DEFs as runs 28 and 29) and the four 'tool:' rows tried again with signoff 1.6d (--only grid, macros, ir, lvs): every item as in run 28, rows stay pending
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``30_tool_rows_16.rst``
